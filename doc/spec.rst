@@ -1,0 +1,586 @@
+==========================================
+Porbandar-TESS tessellation unit
+==========================================
+
+.. contents::
+   :depth: 1
+   :local:
+
+1. Description
+==============
+
+Porbandar-TESS is the fixed-function tessellation unit of one graphics
+cluster. It accepts one patch a clock from the hull stage, generates the
+patch's domain points and triangles, and delivers them to primitive assembly
+in API order, up to eight 64-bit records a clock. The unit is implemented in
+ASAP7 and runs on the cluster clock ``clk`` at 1.1 GHz (909 ps). Configuration
+and counters are reached over a 200 MHz APB port on ``pclk``, which is
+asynchronous to ``clk``.
+
+The unit has two levels. The tile ``tess_tile`` is hardened once and placed
+eight times. The top ``tess`` contains the distributor, eight crossbar slices,
+four index-builder lanes, the output queue of eight ``fakeregfile_128x64``
+macros, the drain and the APB block.
+
+The planned sizes are given below. Section 10 records the counts of the first
+synthesis against them.
+
+.. table:: Levels and planned sizes
+
+   ========== ============= ====== ================ ===================================
+   Level      Module        Copies Instances, own   Macros
+   ========== ============= ====== ================ ===================================
+   Tile       ``tess_tile`` 8      26,000           none
+   Top        ``tess``      1      19,000           8 x ``fakeregfile_128x64``
+   ========== ============= ====== ================ ===================================
+
+2. Patch word
+=============
+
+A patch is one 128-bit word on ``patch_data``. The fields are listed in the
+following table. Factors are unsigned 8.8 fixed point (256 is 1.0).
+
+.. table:: Patch word
+
+   =========== ========== =====================================================
+   Bits        Field      Meaning
+   =========== ========== =====================================================
+   [15:0]      edge0      edge factor 0
+   [31:16]     edge1      edge factor 1
+   [47:32]     edge2      edge factor 2
+   [63:48]     edge3      edge factor 3 (quad only)
+   [79:64]     inner0     inner factor 0 (u for a quad, the only one for a triangle)
+   [95:80]     inner1     inner factor 1 (v, quad only)
+   [96]        domain     0 quad, 1 triangle
+   [97]        spacing    0 integer, 1 fractional-even
+   [127:98]    reserved   ignored
+   =========== ========== =====================================================
+
+Fields that the domain does not use (edge3 and inner1 of a triangle) are
+ignored everywhere, including by the cull test.
+
+3. Function
+===========
+
+3.1 Culling and clamping
+------------------------
+
+A patch is culled when any edge factor that its domain uses (edge0 to edge3
+for a quad, edge0 to edge2 for a triangle) is zero in the raw patch word.
+Inner factors never cull. A culled patch produces no record. It still takes
+a sequence tag and releases it in order, without a beat on the record port.
+
+Every used factor ``F`` (raw 8.8 value) is then clamped. With integer spacing
+the range is 256 to 16384 (1.0 to 64.0), with fractional-even spacing 512 to
+16384 (2.0 to 64.0).
+
+3.2 Segment counts and reciprocals
+----------------------------------
+
+A clamped factor gives a segment count ``n`` and a reciprocal ``R`` in
+unsigned Q0.20. The reciprocal table holds ``T[m] = round(2^20 / m)`` for
+``m`` = 1 to 64 (``T[1]`` = 1048576, 21 bits).
+
+.. table:: Segment count and reciprocal
+
+   ================ ===================================== ==========================================================
+   Spacing          Segment count ``n``                   Reciprocal ``R``
+   ================ ===================================== ==========================================================
+   integer          ``(F + 255) >> 8``                    ``T[n]``
+   fractional-even  ``((F + 511) >> 9) << 1``             ``T[m] - (((T[m] - T[m+1]) * x + 128) >> 8)``, ``m = F >> 8``, ``x = F & 255``
+   ================ ===================================== ==========================================================
+
+For fractional-even spacing ``R`` is a linear interpolation of ``1/F`` between
+the integers on either side. When ``x`` is zero the table entry is used
+directly, so ``T[65]`` is never read.
+
+The inner segment counts are rounded up to an even number (``n + (n & 1)``)
+before ``R`` is looked up, so that the innermost ring closes on a point or a
+line. This only changes integer spacing, because fractional-even counts are
+already even. Edge segment counts are used as they are.
+
+3.3 Point positions
+-------------------
+
+Coordinates are unsigned Q1.15, so 1.0 is 32768 and every coordinate lies in
+0 to 32768. The position of point ``k`` (0 to ``n``) along a subdivided edge
+of ``n`` segments with reciprocal ``R`` is
+
+.. table:: Position function p(k)
+
+   ================= ===================================================
+   Condition         ``p(k)``
+   ================= ===================================================
+   ``2k < n``        ``(k * R + 16) >> 5``
+   ``2k = n``        16384
+   ``2k > n``        ``32768 - (((n - k) * R + 16) >> 5)``
+   ================= ===================================================
+
+The function is symmetric, ``p(n - k) = 32768 - p(k)``. With integer spacing
+every segment is ``1/n`` long. With fractional-even spacing the outer
+segments are ``1/F`` long and the two segments that meet at the middle share
+what remains, so they shrink smoothly as ``F`` falls below ``n``.
+
+3.4 Rings
+---------
+
+A patch is covered by concentric rings, numbered from 0 at the domain edge.
+Ring 0 is subdivided by the edge factors. Rings 1 and above lie on the grid
+of the inner factors. Each ring is a closed polygon of sides walked
+counter-clockwise, except the innermost, which may be a line or a point.
+
+For a quad let ``nu`` and ``nv`` be the inner segment counts, ``pu`` and
+``pv`` their position functions, and ``e0`` to ``e3`` the edge segment
+counts with position functions ``p0`` to ``p3``. The last ring is
+``rl = min(nu, nv) / 2``. For ring ``r`` of at least 1, ``au = nu - 2r`` and
+``av = nv - 2r``. The sides and their points are given in the following
+table. A side of length ``a`` contributes its points ``t = 0`` to ``a - 1``,
+so its start corner belongs to it and its end corner to the next side.
+
+.. table:: Quad rings
+
+   ======== ======== ============ ================================================
+   Ring     Side     Length       Point ``t`` (u, v)
+   ======== ======== ============ ================================================
+   0        0        ``e0``       ``(p0(t), 0)``
+   0        1        ``e1``       ``(32768, p1(t))``
+   0        2        ``e2``       ``(32768 - p2(t), 32768)``
+   0        3        ``e3``       ``(0, 32768 - p3(t))``
+   r >= 1   0        ``au``       ``(pu(r + t), pv(r))``
+   r >= 1   1        ``av``       ``(pu(nu - r), pv(r + t))``
+   r >= 1   2        ``au``       ``(pu(nu - r - t), pv(nv - r))``
+   r >= 1   3        ``av``       ``(pu(r), pv(nv - r - t))``
+   ======== ======== ============ ================================================
+
+Ring ``rl`` is degenerate when ``au`` or ``av`` is zero. With ``av = 0`` and
+``au > 0`` it is a line of ``au + 1`` points ``(pu(r + k), pv(r))``,
+``k = 0 .. au``. With ``au = 0`` and ``av > 0`` it is a line of ``av + 1``
+points ``(pu(r), pv(r + k))``. With both zero it is the single point
+``(pu(r), pv(r))``.
+
+For a triangle the corners are A = (0, 0), B = (1, 0) and C = (0, 1) in
+(u, v). Let ``n`` be the inner segment count of inner0 and ``pn`` its
+position function. The last ring is ``rl = n / 2``, and ring ``r`` of at
+least 1 has sides of ``a = n - 2r`` segments. Ring ``r`` is the outer
+triangle scaled towards the centroid, and its points are formed from
+``c = pn(r)``, ``q = (c * 43691 + 32768) >> 16`` (two thirds of ``c``) and
+``d = pn(r + t) - c``. These are the interpolation multiplies of the ring
+walker.
+
+.. table:: Triangle rings
+
+   ======== ======== ============ ================================================
+   Ring     Side     Length       Point ``t`` (u, v)
+   ======== ======== ============ ================================================
+   0        0 (AB)   ``e0``       ``(p0(t), 0)``
+   0        1 (BC)   ``e1``       ``(32768 - p1(t), p1(t))``
+   0        2 (CA)   ``e2``       ``(0, 32768 - p2(t))``
+   r >= 1   0 (AB)   ``a``        ``(q + d, q)``
+   r >= 1   1 (BC)   ``a``        ``(32768 - 2q - d, q + d)``
+   r >= 1   2 (CA)   ``a``        ``(q, 32768 - 2q - d)``
+   ======== ======== ============ ================================================
+
+The last triangle ring (``a = 0``) is the single point ``(q, q)``.
+
+3.5 Vertex indices
+------------------
+
+Every point has a position ``k`` along its ring, counted from the start
+corner of side 0 in walking order (along the line for a degenerate ring, 0
+for a single point). Its vertex index is ``base(r) + k``, where ``base(0)``
+is 0 and ``base(r + 1) = base(r) + size(r)``. The ring sizes follow.
+
+.. table:: Ring sizes
+
+   ========================= ===============================================
+   Ring                      Size
+   ========================= ===============================================
+   quad ring 0               ``e0 + e1 + e2 + e3``
+   quad ring r, au, av > 0   ``2 au + 2 av``
+   quad line                 ``au + av + 1``
+   quad or triangle point    1
+   triangle ring 0           ``e0 + e1 + e2``
+   triangle ring r, a > 0    ``3a``
+   ========================= ===============================================
+
+A patch has at most 4,225 points (quad, all factors 64), so indices are 13
+bits wide.
+
+3.6 Stitching
+-------------
+
+Pass ``r`` (0 to ``rl - 1``) stitches ring ``r``, the outer ring, to ring
+``r + 1``, the inner ring, side by side in side order. Side ``s`` of the
+outer ring has ``a`` segments and side ``s`` of the inner ring ``b``
+segments. For a degenerate inner ring the sides are taken as follows, with
+positions counted along the line.
+
+.. table:: Inner sides of degenerate rings
+
+   ================ ================== ====================== =====================
+   Inner ring       Side lengths       Side start positions   Direction
+   ================ ================== ====================== =====================
+   line along u     ``au, 0, au, 0``   ``0, au, au, 0``       side 2 backwards
+   line along v     ``0, av, 0, av``   ``0, 0, av, av``       side 3 backwards
+   point            ``0, 0, 0, 0``     ``0, 0, 0, 0``         none
+   ================ ================== ====================== =====================
+
+Let ``O[i]`` be the outer ring's point ``i`` steps from the start of side
+``s`` (modulo the ring size), and ``I[j]`` the inner ring's point ``j``
+steps from its side start, forwards or backwards as the table gives and
+modulo the ring size for a closed ring. A side is stitched by the merge walk
+below, starting at ``i = j = 0``, until ``i = a`` and ``j = b``.
+
+* The outer ring advances when ``j = b``, or when ``i < a`` and
+  ``(2i + 1) * b <= (2j + 1) * a``. This emits the triangle
+  ``(O[i], O[i+1], I[j])`` and increments ``i``.
+* Otherwise the inner ring advances. This emits the triangle
+  ``(O[i], I[j+1], I[j])`` and increments ``j``.
+
+Every triangle is counter-clockwise in (u, v). A side gives ``a + b``
+triangles.
+
+3.7 Record order
+----------------
+
+The records of a patch are the triangles in stitching order, each preceded
+by those of its three vertices that have not been emitted yet, in the
+triangle's vertex order. Every point is therefore emitted exactly once, and
+always before the first triangle that names it. This is the order rule, and
+it is the API order on the record port.
+
+Records are paired into steps: step ``j`` holds records ``2j`` and
+``2j + 1`` in slots 0 and 1. When the record count is odd, slot 1 of the
+last step is empty. A factor-4 integer quad has 25 points and 32 triangles,
+57 records and 29 steps.
+
+3.8 Record format
+-----------------
+
+Every record on ``rec_data`` is 64 bits, in one of the two layouts of the
+next table. Bits not listed are zero.
+
+.. table:: Record format
+
+   ========= ==================== ====================
+   Bits      Point record         Triangle record
+   ========= ==================== ====================
+   [15:0]    u                    vertex 0 in [12:0]
+   [31:16]   v                    vertex 1 in [28:16]
+   [44:32]   vertex index         vertex 2 in [44:32]
+   [61:58]   tag                  tag
+   [63:62]   kind = 01            kind = 10
+   ========= ==================== ====================
+
+``tag`` is the patch's 4-bit sequence tag (section 4.1). Kind 00 marks an
+empty slot, which is never marked in ``rec_keep``.
+
+The reference model (``model/tess_model.py``) implements sections 2 and 3
+exactly and is the source of every expected record in the testbench.
+
+4. Microarchitecture
+====================
+
+4.1 Data flow
+-------------
+
+The units are listed below in data-flow order.
+
+.. table:: Units
+
+   ====================== ======= =====================================================================
+   Unit                   Level   Function
+   ====================== ======= =====================================================================
+   Distributor            top     Registers the patch word, runs the cull test, assigns the tag, hands the patch to a tile
+   Patch setup            tile    Clamps the factors, derives segment counts, reciprocals, ring sizes and bases
+   Ring walker            tile    Runs the merge walk, one point on each ring a clock, u and v by interpolation multiplies
+   Stitcher, step buffer  tile    Orders points and triangles into steps, up to two steps a clock, credit counter
+   Crossbar slice (x8)    top     Ten-step FIFO, lane requests, credit return, head pacing (``step_hold``)
+   Lane arbiters          top     One arbiter per lane over the eight slices
+   Index-builder lane (x4) top    Expands the two records of a step and forms the queue address
+   Queue control, drain   top     Per-slot write counters, read addressing, 512-bit output stage
+   APB block              top     APB slave, clock-domain crossing, registers and counters
+   ====================== ======= =====================================================================
+
+The distributor accepts a patch when the next tag is free and a tile can
+take the patch. It assigns the tags 0, 1, 2 and so on (modulo 16) in arrival
+order, and hands each non-culled patch to the next tile in round-robin order
+that has its input register free. A culled patch is marked complete with no
+records in queue control and goes to no tile.
+
+A tile holds one patch in its input register while it walks another, and
+walks patches in arrival order. Its steps are sent in order, at most two a
+clock. Two steps ``j`` and ``j + 1`` are sent in one clock only when they
+fall in one queue row, that is when ``j mod 4`` is not 3.
+
+4.2 Step word
+-------------
+
+A tile sends steps on ``step_data``, one step of ``W = 125`` bits in
+``step_data[124:0]`` (the older step) and one in ``step_data[249:125]``.
+``step_valid[0]`` qualifies the first, ``step_valid[1]`` the second, and
+``step_valid[1]`` is never set alone. A slot inside the unit is 47 bits, the
+record of section 3.8 without its tag and the 13 zero bits above the index.
+
+.. table:: Step word
+
+   ============= ========= ==============================================
+   Bits          Field     Meaning
+   ============= ========= ==============================================
+   [46:0]        slot0     ``{kind[1:0], record[44:0]}``
+   [93:47]       slot1     ``{kind[1:0], record[44:0]}``
+   [106:94]      step      step index ``j``
+   [107]         last      the patch's last step
+   [111:108]     tag       the patch's tag
+   [124:112]     left      point records of the patch in later steps
+   ============= ========= ==============================================
+
+4.3 Output queue
+----------------
+
+The queue is eight banks of ``fakeregfile_128x64``, each behind the wrapper
+``queue_ram``. The low three bits of a tag select one of eight slots, and
+slot ``s`` owns rows ``16s`` to ``16s + 15`` of every bank. Step ``j`` of
+the patch in slot ``s`` is written to row ``16s + ((j >> 2) mod 16)`` of
+bank pair ``l = j mod 4``, slot 0 to bank ``2l`` and slot 1 to bank
+``2l + 1``. One row across all eight banks holds four consecutive steps, in
+order, and is one beat on the record port: bank ``b`` drives
+``rec_data[64b+63:64b]``.
+
+A slot is a circular buffer of 64 steps. Step ``j`` may be written only when
+``(j >> 2) < sent_rows + 16``, where ``sent_rows`` counts the rows of that
+patch that are completely sent. A tag ``t + 8`` is assigned only after patch
+``t`` has drained completely, so at most eight patches are in flight and
+the distributor may wait for a tag.
+
+Queue control keeps, for each slot, the count of steps written and whether
+the last step has been written. Steps of one patch are written in order,
+because a slice grants them in order and all lanes have the same latency.
+
+4.4 Arbitration
+---------------
+
+Lane ``l`` grants, every clock, one slice whose oldest waiting step has
+``j mod 4 = l``. A slice whose oldest step is granted may also be granted its
+next step, ``j + 1``, by the next lane in the same clock. A step whose row is
+still occupied in its slot does not request.
+
+The slice holding a step of the head patch (the oldest unreleased tag) always
+wins. Among the other slices, the one whose waiting step has the largest
+``left`` wins, and equal values are broken round-robin. A patch that is
+served loses ``left`` and so priority, and a patch that waits keeps it, so a
+high-factor patch neither starves the others nor is starved. The priorities
+are registered a clock ahead of the grant.
+
+4.5 Drain
+---------
+
+The drain reads only the head slot, one row a clock. Each beat carries the
+head patch's steps from its first unsent step up to the end of that row or
+to the last written step, whichever comes first. ``rec_keep[b]`` marks the
+records of that range whose kind is not 00, so a row that is still being
+filled can go out in several beats, each record exactly once. ``rec_last``
+marks the beat that carries the patch's last step. When that beat is taken,
+the head tag advances, and a culled head is released in the next clock
+without a beat.
+
+4.6 Head-patch bound
+--------------------
+
+The bound is 8 cycles from the tile's output register to the record port.
+It applies to every record whose step leaves the tile's output register
+while its patch is the head patch, with ``rec_ready`` high from then until
+the record's beat. The pipeline uses 7 of the 8 cycles.
+
+.. table:: Head-patch pipeline
+
+   ====== ======================================================
+   Edge   Register
+   ====== ======================================================
+   0      tile step output register
+   1      slice FIFO entry in the notch (bypassed when empty)
+   2      lane input register, after arbitration
+   3      lane output register, records and queue address
+   4      SRAM write
+   5      SRAM read, in the clock after the write counter moves
+   6      read-data register beside the macros
+   7      output register at the east edge (``rec_data``)
+   ====== ======================================================
+
+The bound holds only if a head patch's new steps never queue behind older
+ones. A patch that was not the head may have filled its slot and its FIFO,
+and those steps take up to 16 beats to drain once it becomes the head. The
+slice therefore paces its tile with ``step_hold``, a registered signal that
+stops the tile's step output register from loading two clocks after it
+rises. Each slice knows the tags of the patches that the distributor gave
+its tile, and hold concerns the patch ``P`` whose steps the tile is sending.
+Hold is raised in two cases.
+
+* ``P`` is the first non-culled patch after the head, and the head's last
+  step is waiting in its slice FIFO or has been granted. The head then ends
+  no sooner than five clocks later, after ``P``'s tile has stopped.
+* ``P`` is the head and has a backlog: one of its steps waits in the slice
+  FIFO without a grant, or the drain holds an unsent written step of it
+  because ``rec_ready`` is low.
+
+Hold falls when ``P`` is the head, its FIFO is empty and all its written
+steps are sent. From then on the head wins every lane it asks for, so its
+FIFO stays empty and each new step follows the pipeline above. The head
+advances when the drain issues the read of the head patch's last row.
+Steps that left the tile before ``P`` became the head are outside the bound.
+
+4.7 Credit loop
+---------------
+
+Each tile has a credit counter that starts at 10, the depth of its slice
+FIFO, and sends a step only against a credit. ``step_credit`` returns the
+number of steps (0 to 2) that left the slice FIFO. A step leaves the tile at
+edge 0, reaches the slice at edge 1, is granted at edge 2 at the earliest,
+and its credit is back in the tile's counter at edge 4, which is within the
+5-cycle limit. Ten entries therefore let a tile that sends two steps a clock
+and is granted every clock run without waiting for a credit.
+
+5. Throughput and latency
+=========================
+
+A factor-4 quad fills 29 steps, which is 8 rows of its slot, so it leaves in
+8 beats. Four lanes take four steps a clock, so a stream of such patches
+needs 7.25 cycles a patch in the lanes and 8 at the drain, against the
+9-cycle target. Three lanes would need 29 / 3 = 9.7 cycles. ``NUM_LANES`` is
+therefore 4, the only value in the accepted range of 3 to 4 that meets the
+target. The parameter stays in the RTL.
+
+The walker emits one point on each of the two rings a clock. A pass over an
+outer ring of ``a`` points and an inner ring of ``b`` takes about
+``max(a, b)`` clocks and gives ``a + b`` triangles plus the new points, so a
+large patch sends about 1.5 steps a clock.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The clocks and their periods in each mode are given below. Setup
+uncertainty is 27 ps and hold uncertainty 8 ps on every clock. On-chip
+variation is 5% early and late on cells and nets, and 10% on the queue
+macros, whose Liberty view is typical only.
+
+.. table:: Clocks
+
+   ======== ======== =============== =============== =====================
+   Clock    Port     ``func``        ``shift``       Domain
+   ======== ======== =============== =============== =====================
+   ``clk``  ``clk``  0.909 ns        10 ns           tiles, top, queue
+   ``pclk`` ``pclk`` 5 ns            10 ns           APB slave
+   ======== ======== =============== =============== =====================
+
+Setup is signed off at SS (0.63 V, 100 C), and hold at SS and FF.
+
+6.2 Port budgets
+----------------
+
+Port budgets count from the mean clock arrival at the unit's port registers,
+so the boundary clock's latency at every corner equals the planned insertion
+delay. Chip integration must give the neighbouring registers the same
+latency. The budgets apply to both directions of each port.
+
+.. table:: Port budgets in ``func``
+
+   ============== ========= ============ ====================
+   Ports          Clock     Delay        Minimum
+   ============== ========= ============ ====================
+   ``patch_*``    ``clk``   410 ps       0 ps
+   ``rec_*``      ``clk``   455 ps       0 ps
+   ``apb_*``      ``pclk``  2.0 ns       0 ns
+   ``scan_*``     ``clk``   half period  0
+   ============== ========= ============ ====================
+
+In ``shift`` every port is held to half of the 10 ns period.
+
+6.3 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the APB slave. Each is
+asserted asynchronously into a two-flop synchronizer built of the kit's
+asynchronous-reset flop, in its own domain, and that synchronizer's output
+then passes through two ordinary flops of the same clock. Only the result,
+the internal reset, resets logic (synchronously) and gates port signals. The
+internal reset therefore rises at the second clock edge after the reset pin
+falls and falls at the fourth clock edge after it rises. ``patch_ready``,
+``rec_valid`` and ``apb_ready`` change only at clock edges, and none of the
+ports accepts a transfer while the logic behind it is in reset. The
+synchronizers stay out of the scan chains.
+
+The tile's ``rst_n`` is the top's internal reset, which the tile registers
+once at its port.
+
+.. table:: What each reset does alone
+
+   ============ ========================================================================
+   Reset        Effect
+   ============ ========================================================================
+   ``rst_n``    Clears every ``clk`` register: tiles, slices, lanes, queue control, drain,
+                configuration registers and counters. Patches in flight are lost and the
+                next patch gets tag 0. An APB access that is pending, or that is issued
+                while the internal reset or the crossing's reset handshake lasts, ends
+                with ``apb_slverr`` and is not performed.
+   ``presetn``  Clears the APB slave and the crossing. Registers and counters keep their
+                values and patches keep flowing. An access that was pending is not
+                performed.
+   ============ ========================================================================
+
+6.4 APB crossing
+----------------
+
+An APB access crosses to ``clk`` by a request toggle through a two-flop
+synchronizer. The address, write data, strobes and direction are held stable
+until the acknowledge toggle returns, with the read data and a response
+error bit, through a two-flop synchronizer in ``pclk``.
+
+A reset of either domain resets both ends of the handshake by a reset
+handshake. The ``clk`` end raises a flag when its internal reset rises; the
+``pclk`` end sees the flag through a synchronizer, holds its end in reset
+and returns an acknowledge; the ``clk`` end clears the flag once its reset
+has ended and the acknowledge has arrived, and stays in reset until the
+acknowledge has fallen again. The same exchange runs from the ``pclk`` end.
+Each end therefore stays in reset until the other end has been cleared.
+While its end is in reset, the ``clk`` end copies the synchronized request
+toggle into its own state and answers with the error bit set, so a request
+that changed during the reset is never performed and is answered with
+``apb_slverr``.
+
+6.5 Modes and test
+------------------
+
+The unit has two modes, ``func`` and ``shift``. Scan is full scan: every
+register except the synchronizers is a scan flop. ASAP7's scan flop
+``SDFHx1`` has only an inverted output, so the chains invert. The flops are
+swapped by an odb script after floorplan, and chains are stitched by
+location after global placement.
+
+.. table:: Scan chains
+
+   ========== ================================================
+   Chains     Contents
+   ========== ================================================
+   0 to 31    tile ``t`` chain ``c`` is chain ``4t + c``
+   32 to 38   registers of the top in the ``clk`` domain
+   39         registers of the top in the ``pclk`` domain
+   ========== ================================================
+
+Clock gates are instances of the wrapper ``clock_gate`` around ``ICGx1``,
+whose enable is the register group's enable ORed with the internal reset and
+whose test enable is ``scan_en``. No clock-gating pass runs in synthesis.
+
+7. Memories
+===========
+
+The queue uses eight ``fakeregfile_128x64`` macros, 128 x 64 register files
+with one read port and one write port (``rclk``, ``wclk``), 8.36 x 33.6 um,
+with every signal pin on the left edge on M4. Reads are synchronous: the
+data of ``raddr_in`` appears after the rising edge of ``rclk`` in which
+``ren_in`` is high. ``wmask_in`` is tied high. The shipped Verilog model has
+other ports, so the project's own model (``rtl/fakeregfile_128x64.sv``)
+follows the LEF. The Liberty view is typical only, so timing against it is
+an estimate. For IR analysis each macro draws 3 mW.
