@@ -1,0 +1,250 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py
+# Writes the patch and record vectors of every case
+# ============================================================================
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from tess_model import (FRACTIONAL_EVEN, INTEGER, QUAD, TRIANGLE,  # noqa: E402
+                        header_record, make_patch, records)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+OUTPUT = os.path.join(ROOT, "tests", "cases")
+
+ONE_FACTOR = 0x0100
+STEP_LIMIT = 64
+MIX_RECORD_LIMIT = 1500
+
+# ----------------------------------------------------------------------------
+# Patch helpers
+# ----------------------------------------------------------------------------
+
+
+def raw(factor):
+    return int(round(factor * 256))
+
+
+def uniform(factor, domain=QUAD, spacing=INTEGER):
+    edges = [raw(factor)] * (4 if domain == QUAD else 3)
+    inners = [raw(factor)] * (2 if domain == QUAD else 1)
+    return make_patch(edges, inners, domain, spacing)
+
+
+def step_count(word):
+    return (len(records(word)) + 1) // 2
+
+
+def random_patch(rng, largest, spacing=None, smallest=1):
+    domain = rng.randint(QUAD, TRIANGLE)
+    if spacing is None:
+        spacing = rng.randint(INTEGER, FRACTIONAL_EVEN)
+    edges = [rng.randint(smallest, largest) for _ in range(4 if domain == QUAD else 3)]
+    inners = [rng.randint(smallest, largest) for _ in range(2 if domain == QUAD else 1)]
+    return make_patch(edges, inners, domain, spacing)
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+
+def quad4_stream():
+    return [uniform(4.0)] * 96
+
+
+def fractional_factor(rng):
+    while True:
+        factor = rng.randint(513, 2047)
+        if factor & 255:
+            return factor
+
+
+def fitting_patch(rng):
+    while True:
+        domain = rng.randint(QUAD, TRIANGLE)
+        edges = [fractional_factor(rng) for _ in range(4 if domain == QUAD else 3)]
+        inners = [fractional_factor(rng) for _ in range(2 if domain == QUAD else 1)]
+        word = make_patch(edges, inners, domain, FRACTIONAL_EVEN)
+        if step_count(word) <= STEP_LIMIT:
+            return word
+
+
+def power_virus():
+    rng = random.Random(1101)
+    patches = [fitting_patch(rng) for _ in range(512)]
+    patches.append(uniform(63.5, QUAD, FRACTIONAL_EVEN))
+    patches += [fitting_patch(rng) for _ in range(256)]
+    return patches
+
+
+MIX_EDGE_CASES = [
+    make_patch([0x400, 0, 0x400, 0x400], [0x400, 0x400], QUAD, INTEGER),
+    make_patch([0x300, 0x300, 0], [0x300], TRIANGLE, FRACTIONAL_EVEN),
+    make_patch([0x200, 0x200, 0x200, 0], [0x200, 0x200], QUAD, FRACTIONAL_EVEN),
+    make_patch([0x300, 0x200, 0x400, 0], [0x300, 0], TRIANGLE, INTEGER),
+    make_patch([0x400] * 4, [0, 0x300], QUAD, INTEGER),
+    make_patch([0x0080] * 4, [0x0080] * 2, QUAD, INTEGER),
+    make_patch([0x0080] * 3, [0x0080], TRIANGLE, FRACTIONAL_EVEN),
+    make_patch([0x0100] * 4, [0x0100] * 2, QUAD, INTEGER),
+    make_patch([0x0100] * 4, [0x0100] * 2, QUAD, FRACTIONAL_EVEN),
+    make_patch([0x0100] * 3, [0x0100], TRIANGLE, INTEGER),
+    make_patch([0x0200] * 3, [0x0200], TRIANGLE, INTEGER),
+    make_patch([0x0200] * 4, [0x0200] * 2, QUAD, FRACTIONAL_EVEN),
+    make_patch([0x4000, 0x100, 0x200, 0x300], [0x200, 0x200], QUAD, INTEGER),
+    make_patch([0x4000] * 3, [0x200], TRIANGLE, FRACTIONAL_EVEN),
+    make_patch([0xFFFF, 0x200, 0xFFFF, 0x200], [0xFFFF, 0x200], QUAD, INTEGER),
+    make_patch([0x200, 0xFFFF, 0x200, 0xFFFF], [0x200, 0xFFFF], QUAD, FRACTIONAL_EVEN),
+    make_patch([0xFFFF, 0x180, 0x280], [0x300], TRIANGLE, INTEGER),
+    make_patch([0x300, 0x300, 0x300, 0x300], [0x300, 0x500], QUAD, INTEGER),
+    make_patch([0x200, 0x300, 0x400], [0x300], TRIANGLE, INTEGER),
+    make_patch([0x500] * 3, [0x700], TRIANGLE, INTEGER),
+    make_patch([0x200] * 4, [0x700, 0x100], QUAD, INTEGER),
+    make_patch([0x400] * 4, [0x400] * 2, QUAD, INTEGER, reserved=0x3FFFFFFF),
+    make_patch([0x280, 0x300, 0x380], [0x2C0], TRIANGLE, FRACTIONAL_EVEN, reserved=0x2AAAAAAA),
+    make_patch([0x300] * 4, [0x300] * 2, QUAD, FRACTIONAL_EVEN, reserved=1),
+    make_patch([0x3801] * 4, [0x3801, 0x200], QUAD, FRACTIONAL_EVEN),
+    make_patch([0x200] * 3, [0x3E01], TRIANGLE, FRACTIONAL_EVEN),
+]
+
+
+def mix_patch(rng):
+    while True:
+        draw = rng.random()
+        if draw < 0.6:
+            largest = 4 * ONE_FACTOR
+        elif draw < 0.9:
+            largest = 8 * ONE_FACTOR
+        elif draw < 0.98:
+            largest = 16 * ONE_FACTOR
+        else:
+            largest = 32 * ONE_FACTOR
+        word = random_patch(rng, largest)
+        for field in range(6):
+            if rng.random() < 0.04:
+                mask = 0xFFFF << (16 * field)
+                special = rng.choice([0, 0x0080, 0x0100, 0x0200, 0x4000, 0xFFFF])
+                word = word & ~mask | (special << (16 * field))
+        if rng.random() < 0.25:
+            word |= rng.getrandbits(30) << 98
+        if len(records(word)) <= MIX_RECORD_LIMIT:
+            return word
+
+
+def random_mix():
+    rng = random.Random(2202)
+    patches = list(MIX_EDGE_CASES)
+    patches += [mix_patch(rng) for _ in range(300 - len(patches))]
+    rng.shuffle(patches)
+    return patches
+
+
+def large_behind():
+    rng = random.Random(3303)
+    patches = [uniform(12.0), uniform(24.0), uniform(3.0, TRIANGLE),
+               uniform(31.25, QUAD, FRACTIONAL_EVEN)]
+    patches += [random_patch(rng, 4 * ONE_FACTOR) for _ in range(12)]
+    return patches
+
+
+def triangles_unused():
+    edges = [0x300, 0x200, 0x400]
+    return [
+        make_patch([0, 0x300, 0x300, 0x1234], [0x300, 0x0567], TRIANGLE, INTEGER),
+        make_patch(edges + [0], [0x300, 0], TRIANGLE, INTEGER),
+        make_patch(edges + [0x1234], [0x300, 0x0567], TRIANGLE, INTEGER),
+        make_patch(edges + [0xFFFF], [0x300, 0xFFFF], TRIANGLE, INTEGER),
+        make_patch([0x300, 0, 0x300, 0xFFFF], [0x300, 0xFFFF], TRIANGLE, FRACTIONAL_EVEN),
+        make_patch([0x300, 0x300, 0, 0], [0x300, 0], TRIANGLE, INTEGER),
+        make_patch(edges + [0], [0x380, 0], TRIANGLE, FRACTIONAL_EVEN),
+        make_patch(edges + [0x1234], [0x380, 0x0567], TRIANGLE, FRACTIONAL_EVEN),
+        make_patch(edges + [0xFFFF], [0x380, 0xFFFF], TRIANGLE, FRACTIONAL_EVEN),
+        make_patch([0, 0, 0, 0x400], [0x400, 0x400], TRIANGLE, INTEGER),
+        make_patch(edges + [0x200], [0, 0x200], TRIANGLE, INTEGER),
+        make_patch([0x300] * 4, [0, 0], QUAD, INTEGER),
+        make_patch([0x300] * 4, [0, 0], QUAD, FRACTIONAL_EVEN),
+        make_patch([0x300] * 4, [0, 0x400], QUAD, INTEGER),
+        make_patch([0x300] * 4, [0x400, 0], QUAD, INTEGER),
+        make_patch([0x300, 0x300, 0x300, 0], [0x300, 0x300], QUAD, INTEGER),
+        make_patch([0x200, 0x200, 0x200, 0xFFFF], [0x200, 0xFFFF], TRIANGLE, INTEGER),
+    ]
+
+
+def reset_traffic():
+    rng = random.Random(4404)
+    return [random_patch(rng, 6 * ONE_FACTOR) for _ in range(64)]
+
+
+SINGLE = [
+    # edges                          inners            domain    spacing
+    ([0x0100] * 4,                   [0x0100] * 2,     QUAD,     INTEGER),
+    ([0x0200] * 3,                   [0x0200],         TRIANGLE, FRACTIONAL_EVEN),
+    ([0x0300, 0x0500, 0x0200, 0x0700], [0x0400, 0x0600], QUAD,   INTEGER),
+    ([0x0400] * 4,                   [0x0600, 0x0200], QUAD,     INTEGER),
+    ([0x0400] * 4,                   [0x0200, 0x0600], QUAD,     INTEGER),
+    ([0x4000] * 3,                   [0x4000],         TRIANGLE, INTEGER),
+]
+
+
+def single():
+    return [make_patch(edges, inners, domain, spacing)
+            for edges, inners, domain, spacing in SINGLE]
+
+
+CASES = [
+    ("quad4_stream", quad4_stream),
+    ("power_virus", power_virus),
+    ("random_mix", random_mix),
+    ("large_behind", large_behind),
+    ("triangles_unused", triangles_unused),
+    ("reset_traffic", reset_traffic),
+    ("single", single),
+]
+
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
+
+
+def write_case(directory, name, patches):
+    record_total = 0
+    step_total = 0
+    largest = (0, 0)
+    patch_lines = []
+    record_lines = []
+    for position, word in enumerate(patches):
+        stream = records(word)
+        patch_lines.append(f"{word:032x}\n")
+        record_lines.append(f"{header_record(position, len(stream)):016x}\n")
+        record_lines += [f"{record:016x}\n" for record in stream]
+        record_total += len(stream)
+        step_total += (len(stream) + 1) // 2
+        largest = max(largest, (len(stream), word))
+
+    with open(os.path.join(directory, f"{name}.patches.hex"), "w") as handle:
+        handle.writelines(patch_lines)
+    with open(os.path.join(directory, f"{name}.records.hex"), "w") as handle:
+        handle.writelines(record_lines)
+    return len(patches), record_total, step_total, largest
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the test vectors.")
+    parser.add_argument("--output", default=OUTPUT)
+    arguments = parser.parse_args(argv)
+    os.makedirs(arguments.output, exist_ok=True)
+
+    print(f"{'case':18s} {'patches':>7s} {'records':>8s} {'steps':>7s}  largest patch")
+    for name, build in CASES:
+        patches, record_total, step_total, largest = write_case(arguments.output, name, build())
+        print(f"{name:18s} {patches:7d} {record_total:8d} {step_total:7d}"
+              f"  {largest[1]:032x} ({largest[0]} records)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
