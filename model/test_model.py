@@ -30,19 +30,13 @@ def patch(edges, inners, domain=0, spacing=0, reserved=0):
     return word | (domain << 96) | (spacing << 97) | (reserved << 98)
 
 
-def random_factor(rng, largest):
-    return rng.randint(1, largest)
-
-
-def random_patch(rng, largest=2048, culled_chance=0.0):
+def random_patch(rng, largest=2048):
     domain = rng.randint(0, 1)
     spacing = rng.randint(0, 1)
-    edges = [random_factor(rng, largest) for _ in range(4)]
-    inners = [random_factor(rng, largest) for _ in range(2)]
+    edges = [rng.randint(1, largest) for _ in range(4)]
+    inners = [rng.randint(1, largest) for _ in range(2)]
     if rng.random() < 0.1:
         edges[rng.randrange(4)] = rng.choice([0x4000, 0xFFFF, 0x0080])
-    if rng.random() < culled_chance:
-        edges[rng.randrange(3 if domain else 4)] = 0
     return patch(edges, inners, domain, spacing, rng.getrandbits(30))
 
 
@@ -351,6 +345,13 @@ def test_steps():
 ROUNDING_FACTORS = [0x3801, 0x3E01]
 
 
+def rounding_slivers(word):
+    triangle = (word >> 96) & 1
+    fractional = (word >> 97) & 1
+    inner = (word >> 64) & 0xFFFF
+    return 3 if triangle and fractional and inner in ROUNDING_FACTORS else 0
+
+
 def test_position_rounding():
     flat = []
     for spacing in (0, 1):
@@ -375,7 +376,8 @@ def test_rounding_exceptions():
         word = patch([0x200] * 3, [factor], 1, 1)
         degenerate = []
         problems = check_all(word, degenerate)
-        assert len(problems) == 3 and all("clockwise" in problem for problem in problems)
+        assert len(problems) == rounding_slivers(word)
+        assert all("clockwise" in problem for problem in problems)
         DEGENERATE[word] = len(degenerate)
         print(f"clockwise slivers in {word:032x}: {problems}")
 
@@ -424,6 +426,15 @@ def test_clamping():
             assert not check_same(large, word & mask | (16384 << (16 * field)))
 
 
+def test_clamp_high_edge():
+    for factor in (0x4000, 0x4001, 0xFFFF):
+        for spacing in (0, 1):
+            stream = model.records(patch([factor, 0x200, 0x200, 0x200], [0x200] * 2, 0, spacing))
+            points, _ = points_and_triangles(stream)
+            bottom = sorted(u for u, v in points.values() if v == 0)
+            assert bottom == [512 * k for k in range(65)]
+
+
 def test_inner_zero_not_culled():
     assert model.records(patch([0x400] * 4, [0, 0]))
     assert model.records(patch([0x400] * 3, [0], domain=1, spacing=1))
@@ -452,7 +463,8 @@ def test_broken_counts():
     assert totals(word) != (25, 32, 57, 29)
     stream = broken_stream()
     number = first_triangle(stream)
-    assert check_counts(stream[:number] + stream[number + 1:], patch([0x300, 0x500, 0x200, 0x400], [0x400, 0x600]))
+    word = patch([0x300, 0x500, 0x200, 0x400], [0x400, 0x600])
+    assert check_counts(stream[:number] + stream[number + 1:], word)
 
 
 def test_broken_order():
@@ -549,8 +561,11 @@ def check_case(patches, lines):
                 problems.append(f"patch {number} has no records but is not culled")
             continue
         domain = (word >> 96) & 1
+        orientation = check_orientation(stream, [])
+        if len(orientation) == rounding_slivers(word):
+            orientation = []
         problems += [f"patch {number}: {problem}" for problem in
-                     check_format(stream) + check_order(stream) + check_orientation(stream, [])
+                     check_format(stream) + check_order(stream) + orientation
                      + check_cover(stream, domain) + check_counts(stream, word)]
     if position != len(lines):
         problems.append(f"{len(lines) - position} records after the last patch")
@@ -567,6 +582,38 @@ def test_case_files():
         total += os.path.getsize(os.path.join(CASES, f"{name}.patches.hex"))
         total += os.path.getsize(os.path.join(CASES, f"{name}.records.hex"))
     assert total < 4 * 1024 * 1024
+
+
+def used_factors(word):
+    domain, _, _ = counts_of(word)
+    fields = [0, 1, 2, 4] if domain else [0, 1, 2, 3, 4, 5]
+    return [(word >> (16 * field)) & 0xFFFF for field in fields]
+
+
+def test_case_contents():
+    def load(name):
+        return read_words(os.path.join(CASES, f"{name}.patches.hex"), 32)
+
+    assert load("quad4_stream") == [patch([0x400] * 4, [0x400] * 2)] * 96
+
+    virus = load("power_virus")
+    assert len(virus) == 769
+    assert virus[512] == patch([0x3F80] * 4, [0x3F80] * 2, 0, 1)
+    for word in virus[:512] + virus[513:]:
+        assert (word >> 97) & 1 and all(factor & 255 for factor in used_factors(word))
+        assert len(model.steps(word)) <= 64
+
+    mix = load("random_mix")
+    assert len(mix) == 300
+    assert sum(len(model.records(word)) for word in mix) < 40000
+    values = {factor for word in mix for factor in used_factors(word)}
+    assert {0, 0x80, 0x100, 0x200, 0x4000, 0xFFFF} <= values
+    assert any(word >> 98 for word in mix)
+
+    unused = load("triangles_unused")
+    assert model.is_culled(unused[0])
+    assert any(model.is_culled(first) and model.is_culled(second)
+               for first, second in zip(unused, unused[1:]))
 
 
 def test_broken_case_file():
