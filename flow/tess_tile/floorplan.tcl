@@ -1,0 +1,203 @@
+# ============================================================================
+# floorplan.tcl
+# L-shaped outline, notch keep-out and notch-side pins
+# ============================================================================
+
+source $::env(TILE_DIR)/open.tcl
+tile_open $::env(TILE_RESULTS)/1_synth.odb
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Area budget
+# ----------------------------------------------------------------------------
+
+set scan_cell    SDFHx1_ASAP7_75t_L
+set target_util  0.58
+set repair_share 1.16
+
+set synth_area 0.0
+set flops      0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set synth_area [expr {$synth_area + [$master getArea] / double($dbu * $dbu)}]
+  if {[string match DFFHQN* [$master getName]]} { incr flops }
+}
+set scan_master [[ord::get_db] findMaster $scan_cell]
+set flop_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L]
+set scan_extra  [expr {([$scan_master getArea] - [$flop_master getArea]) / double($dbu * $dbu)}]
+set scan_area   [expr {$synth_area + $flops * $scan_extra}]
+set placed_area [expr {$scan_area * $repair_share}]
+set row_target  [expr {$placed_area / $target_util}]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The box is 1.5 times as tall as it is wide, with the notch at the lower
+# right corner, half the width by half the height. The width steps by two
+# sites and the height by four rows, so the notch falls on whole rows and
+# sites and the box starts and ends on the same rail.
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite asap7sc7p5t]
+  if {$site ne "NULL"} break
+}
+set site_w     [expr {[$site getWidth] / double($dbu)}]
+set row_h      [expr {[$site getHeight] / double($dbu)}]
+set margin     [expr {2 * $row_h}]
+set halo       [expr {2 * $row_h}]
+
+proc l_row_area {width height margin halo} {
+  set notch_w [expr {$width / 2.0}]
+  set notch_h [expr {$height / 2.0}]
+  set core    [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
+  set cut     [expr {($width - $margin - $notch_w + $halo) * ($notch_h + $halo - $margin)}]
+  return [expr {$core - $cut}]
+}
+
+set width [expr {2 * $site_w}]
+while 1 {
+  set height [expr {round(1.5 * $width / (4 * $row_h)) * 4 * $row_h}]
+  if {[l_row_area $width $height $margin $halo] >= $row_target} break
+  set width [expr {$width + 2 * $site_w}]
+}
+set notch_w [expr {$width / 2.0}]
+set notch_h [expr {$height / 2.0}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $width $height] \
+  -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Notch keep-out
+# ----------------------------------------------------------------------------
+
+# Rows that reach into the notch, or into the halo beside it, are cut back
+# to the part left of it. The top places its slice in the notch.
+set keep_x [expr {round(($notch_w - $halo) * $dbu)}]
+set keep_y [expr {round(($notch_h + $halo) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $keep_y} continue
+  set name   [$row getName]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  set sites  [expr {($keep_x - [lindex $origin 0]) / [$site getWidth]}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+}
+
+# Nothing of the tile is routed there either.
+set notch_box [list [expr {round($notch_w * $dbu)}] 0 [expr {round($width * $dbu)}] [expr {round($notch_h * $dbu)}]]
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] {*}$notch_box
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Every signal pin lies on the two edges of the L that face the notch. They
+# are laid out along one path from the right end of the notch's upper edge,
+# round the inner corner and down its left edge to the spine. The step port
+# and its credit and hold inputs come first, so they meet the slice at the
+# inner corner. The clock follows, then the patch port, then reset and scan
+# at the spine.
+set groups {
+  {step_hold step_credit step_valid step_data}
+  {clk}
+  {in_ready in_valid in_tag in_data}
+  {rst_n scan_en scan_in scan_out}
+}
+
+proc bit_order {a b} {
+  regexp {^([^\[]+)(?:\[(\d+)\])?$} $a -> name_a bit_a
+  regexp {^([^\[]+)(?:\[(\d+)\])?$} $b -> name_b bit_b
+  if {$bit_a eq ""} { set bit_a -1 }
+  if {$bit_b eq ""} { set bit_b -1 }
+  return [expr {$bit_a - $bit_b}]
+}
+
+set placed {}
+set ordered {}
+foreach group $groups {
+  foreach base $group {
+    set bits {}
+    foreach bterm [$block getBTerms] {
+      if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+      set name [$bterm getName]
+      if {[regexp {^([^\[]+)} $name -> stem] && $stem eq $base} { lappend bits $name }
+    }
+    if {![llength $bits]} { error "no port matches $base" }
+    foreach name [lsort -command bit_order $bits] {
+      lappend ordered $name
+      dict set placed $name 1
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {![dict exists $placed [$bterm getName]] && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
+    error "port [$bterm getName] belongs to no pin group"
+  }
+}
+
+# Positions along the path, clear of the corners by one micron.
+set clear      1.0
+set top_run    [expr {$width - $notch_w - 2 * $clear}]
+set side_run   [expr {$notch_h - 2 * $clear}]
+set pitch      [expr {($top_run + $side_run) / [llength $ordered]}]
+set pin_length 0.288
+
+proc snap {value offset pitch} {
+  return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
+}
+
+set along [expr {$pitch / 2}]
+foreach name $ordered {
+  set bterm [$block findBTerm $name]
+  set pin [odb::dbBPin_create $bterm]
+  if {$along < $top_run} {
+    # Upper edge of the notch: M3, reached from below
+    set x [snap [expr {$width - $clear - $along}] 0.009 0.036]
+    set box [list [expr {$x - 0.009}] $notch_h [expr {$x + 0.009}] [expr {$notch_h + $pin_length}]]
+    set layer M3
+  } else {
+    # Left edge of the notch: M4, reached from the right
+    set y [snap [expr {$notch_h - $clear - ($along - $top_run)}] 0.012 0.048]
+    set box [list [expr {$notch_w - $pin_length}] [expr {$y - 0.012}] $notch_w [expr {$y + 0.012}]]
+    set layer M4
+  }
+  lassign $box x1 y1 x2 y2
+  odb::dbBox_create $pin [$tech findLayer $layer] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  $pin setPlacementStatus FIRM
+  set along [expr {$along + $pitch}]
+}
+
+# ----------------------------------------------------------------------------
+# Record
+# ----------------------------------------------------------------------------
+
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
+}
+set report [open $::env(TILE_REPORTS)/floorplan.rpt w]
+puts $report [format "%-28s %10.1f um2" "synthesized cell area"       $synth_area]
+puts $report [format "%-28s %10d"        "flops to swap"               $flops]
+puts $report [format "%-28s %10.1f um2" "area with scan flops"        $scan_area]
+puts $report [format "%-28s %10.1f um2" "expected placed area"        $placed_area]
+puts $report [format "%-28s %10.3f x %.3f um" "box"                   $width $height]
+puts $report [format "%-28s %10.3f x %.3f um" "notch"                 $notch_w $notch_h]
+puts $report [format "%-28s %10.3f"      "aspect ratio"                [expr {$height / $width}]]
+puts $report [format "%-28s %10.1f um2" "row area of the L"           $row_area]
+puts $report [format "%-28s %10.1f %%"   "expected placed utilization" [expr {100 * $placed_area / $row_area}]]
+puts $report [format "%-28s %10.3f um"   "pin pitch"                   $pitch]
+close $report
+puts [exec cat $::env(TILE_REPORTS)/floorplan.rpt]
+
+tile_save 2_floorplan
