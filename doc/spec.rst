@@ -584,3 +584,68 @@ data of ``raddr_in`` appears after the rising edge of ``rclk`` in which
 other ports, so the project's own model (``rtl/fakeregfile_128x64.sv``)
 follows the LEF. The Liberty view is typical only, so timing against it is
 an estimate. For IR analysis each macro draws 3 mW.
+
+8. Floorplan
+============
+
+8.1 Tile
+--------
+
+The tile is an L. Its bounding box is 1.5 times as tall as it is wide, with
+the long side across the spine, and the notch is half the box's width by
+half its height, at the corner that faces the spine. The top places its
+crossbar slice in the notch, so every tile signal pin lies on the two edges
+of the L that border the notch. The tile routes on M1 to M6, and its grid
+ends in M6 straps, which are its supply pins.
+
+The outline is sized for 58% utilization of the placed L. Scan flops and
+timing repair add to the synthesized area, so the L is sized from 1.16 times
+the synthesized area with scan flops. Section 11 gives the figures of the
+first synthesis and the resulting outline.
+
+8.2 Top
+-------
+
+Four tiles sit above a horizontal spine and four below it, with neighbouring
+tiles in a row at most 12 um apart. Neighbouring tiles are mirrored in
+pairs, so that the notches of tiles 0, 1, 4 and 5 form the west pocket and
+those of tiles 2, 3, 6 and 7 the east pocket. The spine is the top's logic
+region, not a channel. Data flows west to east along it. The patch input,
+the distributor and the APB block sit at the west end, the slices and
+arbiters in the pockets, and each lane at the east end beside its bank pair,
+with the drain and the output stage. The patch port, APB, clocks, resets and
+scan lie on the west edge and the record port on the east edge, within the
+spine's height.
+
+M7 runs vertically and M8 horizontally, and M8 and M9 carry power only. Top
+signals therefore cross a tile only vertically on M7, and every horizontal
+top route runs in the spine or a pocket.
+
+9. Power grid and IR drop
+=========================
+
+The IR limit of 3% at 1.25 times the power-virus power equals 2.4% at the
+power-virus power, which is what sign-off measures. The drops of the two
+levels add, so the limit is shared as 0.7% inside the tile, fed from its M6
+pins, and 1.7% in the top, from the bumps to the tile pins.
+
+Each rail has its own bump array at a 50 um pitch over the unit, with VSS
+offset from VDD by 25 um in x and y. Each bump is given to sign-off as
+source points on the M9 straps under a 16 um square pad. The top's grid
+runs M7 straps over the tiles onto their M6 pins, and M8 and M9 as wide,
+nearly solid straps.
+
+Power for IR analysis comes from the testbench's ``power_virus`` run. The
+top's own logic takes the window of the fitting patches, in which all eight
+tiles work on fractional-even patches with random factors, every lane is
+granted and ``rec_ready`` stays high. Each tile copy takes its busiest
+sustained window, in which a factor-63.5 quad is the head patch and its tile
+works at full rate. Each queue macro draws 3 mW.
+
+10. Clock tree
+==============
+
+Skew is at most 100 ps and insertion delay at most 595 ps, from the ``clk``
+port to every register of the unit across the hierarchy. The tile's own tree
+is planned at about 250 ps from its clock pin. The top balances its own
+registers and the queue macros to the tile registers.

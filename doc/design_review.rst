@@ -1,0 +1,53 @@
+==========================================
+Porbandar-TESS design review
+==========================================
+
+1. Findings
+===========
+
+The architecture was reviewed against the requirements before design work,
+by working concrete cases through it. Each finding below gives the failing
+case, its severity, the fix taken into the specification and the test or
+run that covers it. Findings R1 to R11 come from the first review of the
+plan, and S1 to S6 from a second review of the same plan.
+
+.. table:: Review findings
+
+   ===== ====================================================================== ======== ================================================================= ==========================================================
+   No.   Failing case                                                           Severity Fix                                                               Covered by
+   ===== ====================================================================== ======== ================================================================= ==========================================================
+   R1    A patch fills its slot and FIFO while waiting, then becomes the head;   high     ``step_hold`` paces the tile from before the patch becomes head    Bench run ``large_behind`` with the RTL assertion on the
+         a new step queues behind 16 rows and arrives after 15 cycles                     until its backlog has drained (specification, section 4.6)         head-patch bound
+   R2    With fixed point and triangle slots a factor-4 quad needs 34 steps     high     Either slot carries either kind; points precede the first          ``quad4_stream`` prints ``cycles_per_patch``; the bench
+         and 9 beats, so the 9-cycle target fails on any gap                             triangle naming them, so the quad packs into 29 steps              checks the order rule on every patch
+   R3    Random factors up to 64 stall every tile behind the head, so the       medium   Power-virus patches are drawn from the range that fits a slot;    ``power_virus`` prints ``lane_grant_pct`` and fails below 95
+         power-virus load collapses to about a quarter of the lanes                      the run prints the fraction of lane cycles granted
+   R4    VDD and VSS bumps in one checkerboard double the top's drop to about   high     One 50 um array per rail, offset by 25 um; drop split 0.7% tile    Top IR at the first floorplan; IR at both levels on the
+         2.6%                                                                            and 1.7% top; M8 and M9 nearly solid                               first routed database
+   R5    Lanes in the middle of the spine put about 1,250 wires through a cut   high     Lanes at the east end beside their bank pairs, steps pre-muxed     Global route of the top with no overflow, and the wire
+         of about 1,000 tracks                                                           per pocket, spine about 60 um                                      count per cut in the specification's floorplan section
+   R6    A tile outline sized at 58% of synthesized area lands at 63 to 72%     medium   The L is sized for 58% of 1.16 times the synthesized area          The tile floorplan check in CI
+         once scan and repair are added                                                  with scan flops
+   R7    Yosys clock gating lets the enable mask a synchronous reset and        high     Clock gates are RTL instances of ``clock_gate``; enable ORed      Four-state Icarus run after reset, gate simulation from all
+         cannot tie the test enable to ``scan_en``                                       with the internal reset, test enable on ``scan_en``                ones, scan shift simulation through every chain
+   R8    A reset of one domain alone replays a finished APB access or           high     Both ends of the crossing are reset together by a reset            Bench runs with each reset alone in mid-access and an
+         performs one nobody issued                                                      handshake; pending accesses end with ``apb_slverr``                access in the first cycle after each reset
+   R9    A triangle whose unused fourth edge factor is zero is culled           high     The cull test reads only the domain's edge factors, raw           ``triangles_unused`` vectors checked against the model
+   R10   ``patch_ready`` and ``rec_valid`` stay high into reset, so a transfer  high     Both are gated by the internal reset register and change only     Bench asserts ``rst_n`` between edges with transfers
+         is taken by a unit already in reset                                             at clock edges                                                     pending and checks that none is taken in reset
+   R11   A tile emits at most one step a clock, so a lone factor-64 patch       medium   Tiles send two steps a clock to two lanes; the slice FIFO          Tile assertion on two points a clock; the bench measures a
+         runs the record port at a quarter of its rate                                   holds ten steps                                                    lone large patch's steps per clock
+   S1    The fitting-patch power virus keeps each tile's walker busy about      high     Each tile's power is taken from its busiest window, a factor-63.5  ``power_virus`` prints the busiest-tile window; the tile's
+         37% of the time, while a factor-64 head patch holds one tile at                 quad delivered as the head, and the top uses each copy's own       sign-off power uses it
+         100% for 3.8 us                                                                 power
+   S2    A short ``rst_n`` pulse clears the ``clk`` end and releases it before  high     Each end stays in reset until the other end has acknowledged       Bench run with short resets of either pin in mid-access
+         the ``pclk`` end has been cleared, so a cancelled access is performed           its reset (specification, section 6.4)
+   S3    After a long output stall, or behind a one-beat patch, a head patch's  high     Hold is raised again on a head-patch backlog, and raised for the   ``large_behind`` with a long mid-head stall, with the
+         new steps wait behind up to 16 rows                                             next patch once the head's last step is queued                     RTL assertion on the head-patch bound
+   S4    Steps ``4k+3`` and ``4k+4`` sent in one clock land in two rows and     medium   A tile pairs steps only within one row                             Tile assertion; head-patch bound assertion
+         the second one needs the spare eighth cycle
+   S5    An asynchronously asserted reset output used as a synchronous reset    high     The asynchronous capture is followed by two ordinary flops in      Sign-off crossings check on the final netlist; bench reset
+         or port gate changes inside the setup window of live registers                  the same clock, whose output alone resets logic and gates ports    runs check the stated reset timing
+   S6    Port budgets state no clock latency, and from the clock pin the        medium   Budgets count from the mean clock arrival at the port registers,   Sign-off timing of port budgets with ``at_mean_arrival``
+         record port cannot meet 455 ps at the planned insertion delay                   and integration gives the neighbours the same latency
+   ===== ====================================================================== ======== ================================================================= ==========================================================
