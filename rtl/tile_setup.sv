@@ -1,0 +1,358 @@
+// ============================================================================
+// tile_setup.sv
+// Patch input register, factor setup and ring sizes
+// ============================================================================
+
+module tile_setup
+  import tess_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   scan_en,
+
+  // Patch port
+  input  logic                   in_valid,
+  output logic                   in_ready,
+  input  logic [PATCH_WIDTH-1:0] in_data,
+  input  logic [TAG_WIDTH-1:0]   in_tag,
+
+  // Result, held until the walker takes it
+  output logic                   result_valid,
+  input  logic                   result_take,
+  output logic                   result_domain,
+  output logic [TAG_WIDTH-1:0]   result_tag,
+  output logic [3:0][6:0]        edge_count,
+  output logic [3:0][20:0]       edge_reciprocal,
+  output logic [1:0][6:0]        inner_count,
+  output logic [1:0][20:0]       inner_reciprocal,
+  output logic [5:0]             inner_u_length,
+  output logic [5:0]             inner_v_length,
+  output logic [8:0]             outer_size,
+  output logic [8:0]             inner_size,
+  output logic [INDEX_WIDTH-1:0] point_total
+);
+
+  // --------------------------------------------------------------------------
+  // Reciprocal tables
+  // --------------------------------------------------------------------------
+
+  // T[m] = round(2^20 / m) and the drop to the next entry. Entry 64 has no
+  // drop because its fraction is always zero.
+  function automatic logic [64:1][20:0] reciprocal_table();
+    for (int m = 1; m <= 64; m++) begin
+      reciprocal_table[m] = 21'(((1 << 21) + m) / (2 * m));
+    end
+  endfunction
+
+  function automatic logic [64:1][17:0] drop_table();
+    for (int m = 1; m < 64; m++) begin
+      drop_table[m] = 18'(((1 << 21) + m) / (2 * m) - ((1 << 21) + m + 1) / (2 * m + 2));
+    end
+    drop_table[64] = '0;
+  endfunction
+
+  localparam logic [64:1][20:0] RECIPROCAL = reciprocal_table();
+  localparam logic [64:1][17:0] DROP       = drop_table();
+
+  localparam logic [3:0] FIRST_ISSUE = 4'd1;
+  localparam logic [3:0] LAST_ISSUE  = 4'd6;
+  localparam logic [3:0] RING_FIRST  = 4'd10;
+  localparam logic [3:0] RING_SECOND = 4'd11;
+  localparam logic [3:0] RING_THIRD  = 4'd12;
+
+  // --------------------------------------------------------------------------
+  // Input register
+  // --------------------------------------------------------------------------
+
+  logic        input_free;
+  logic        input_held;
+  logic        input_load;
+  logic        input_clk;
+  logic        input_release;
+  logic        held_next;
+  logic [97:0] patch_word;
+  logic [3:0]  patch_tag;
+  logic [3:0]  phase;
+  logic        start;
+
+  assign in_ready   = input_free;
+  assign input_load = in_valid & input_free;
+
+  clock_gate u_input_gate (
+    .clk      (clk),
+    .enable   (input_load | reset),
+    .scan_en  (scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    if (reset) begin
+      patch_word <= '0;
+      patch_tag  <= '0;
+    end else begin
+      patch_word <= in_data[97:0];
+      patch_tag  <= in_tag;
+    end
+  end
+
+  assign input_release = (phase == LAST_ISSUE);
+  assign held_next     = input_load | (input_held & ~input_release);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      input_held <= 1'b0;
+      input_free <= 1'b0;
+    end else begin
+      input_held <= held_next;
+      input_free <= ~held_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sequencer
+  // --------------------------------------------------------------------------
+
+  // Factors are issued in phases 1 to 6, their results land in phases 4 to 9
+  // and the ring sizes follow in phases 10 to 12.
+  assign start = input_held & (phase == 4'd0) & (~result_valid | result_take);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase <= '0;
+    end else if (start) begin
+      phase <= FIRST_ISSUE;
+    end else if (phase == RING_THIRD) begin
+      phase <= '0;
+    end else if (phase != 4'd0) begin
+      phase <= phase + 4'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Factor pipeline: clamp and count
+  // --------------------------------------------------------------------------
+
+  logic        spacing;
+  logic        issue;
+  logic [2:0]  issue_index;
+  logic [15:0] factor;
+  logic        factor_inner;
+  logic [14:0] clamped;
+  logic [6:0]  whole;
+  logic [7:0]  fraction;
+  logic [6:0]  integer_count;
+  logic [6:0]  even_count;
+  logic [6:0]  count;
+  logic [6:0]  rounded_count;
+
+  assign spacing      = patch_word[PATCH_SPACING];
+  assign issue        = (phase >= FIRST_ISSUE) & (phase <= LAST_ISSUE);
+  assign issue_index  = 3'(phase - FIRST_ISSUE);
+  assign factor       = patch_word[16*issue_index +: 16];
+  assign factor_inner = issue_index[2];
+
+  always_comb begin
+    if (factor < (spacing ? 16'd512 : 16'd256)) begin
+      clamped = spacing ? 15'd512 : 15'd256;
+    end else if (factor > 16'd16384) begin
+      clamped = 15'd16384;
+    end else begin
+      clamped = factor[14:0];
+    end
+  end
+
+  assign whole         = clamped[14:8];
+  assign fraction      = clamped[7:0];
+  assign integer_count = whole + 7'(fraction != 8'd0);
+  assign even_count    = {clamped[14:9] + 6'(clamped[8:0] != 9'd0), 1'b0};
+  assign count         = spacing ? even_count : integer_count;
+  assign rounded_count = count + 7'(factor_inner & count[0]);
+
+  logic       first_valid;
+  logic [2:0] first_index;
+  logic [6:0] first_count;
+  logic [6:0] first_entry;
+  logic [7:0] first_fraction;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_valid    <= 1'b0;
+      first_index    <= '0;
+      first_count    <= '0;
+      first_entry    <= '0;
+      first_fraction <= '0;
+    end else begin
+      first_valid    <= issue;
+      first_index    <= issue_index;
+      first_count    <= rounded_count;
+      first_entry    <= spacing ? whole : rounded_count;
+      first_fraction <= spacing ? fraction : 8'd0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Factor pipeline: table look-up
+  // --------------------------------------------------------------------------
+
+  logic        second_valid;
+  logic [2:0]  second_index;
+  logic [6:0]  second_count;
+  logic [20:0] second_reciprocal;
+  logic [17:0] second_drop;
+  logic [7:0]  second_fraction;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      second_valid      <= 1'b0;
+      second_index      <= '0;
+      second_count      <= '0;
+      second_reciprocal <= '0;
+      second_drop       <= '0;
+      second_fraction   <= '0;
+    end else begin
+      second_valid      <= first_valid;
+      second_index      <= first_index;
+      second_count      <= first_count;
+      second_reciprocal <= RECIPROCAL[first_entry];
+      second_drop       <= DROP[first_entry];
+      second_fraction   <= first_fraction;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Factor pipeline: interpolation multiply
+  // --------------------------------------------------------------------------
+
+  logic        third_valid;
+  logic [2:0]  third_index;
+  logic [6:0]  third_count;
+  logic [20:0] third_reciprocal;
+  logic [25:0] third_product;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      third_valid      <= 1'b0;
+      third_index      <= '0;
+      third_count      <= '0;
+      third_reciprocal <= '0;
+      third_product    <= '0;
+    end else begin
+      third_valid      <= second_valid;
+      third_index      <= second_index;
+      third_count      <= second_count;
+      third_reciprocal <= second_reciprocal;
+      third_product    <= 26'(second_drop * second_fraction);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Factor results
+  // --------------------------------------------------------------------------
+
+  logic [20:0] interpolated;
+
+  assign interpolated = third_reciprocal - 21'((third_product + 26'd128) >> 8);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      edge_count       <= '0;
+      edge_reciprocal  <= '0;
+      inner_count      <= '0;
+      inner_reciprocal <= '0;
+    end else if (third_valid) begin
+      if (third_index[2]) begin
+        inner_count[third_index[0]]      <= third_count;
+        inner_reciprocal[third_index[0]] <= interpolated;
+      end else begin
+        edge_count[third_index[1:0]]      <= third_count;
+        edge_reciprocal[third_index[1:0]] <= interpolated;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_domain <= 1'b0;
+      result_tag    <= '0;
+    end else if (input_release) begin
+      result_domain <= patch_word[PATCH_DOMAIN];
+      result_tag    <= patch_tag;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ring sizes and point total
+  // --------------------------------------------------------------------------
+
+  logic [5:0]  last_ring;
+  logic [7:0]  inner_sum;
+  logic [11:0] side_product;
+  logic [9:0]  ring_product;
+  logic [6:0]  u_count;
+  logic [6:0]  v_count;
+  logic        innermost;
+  logic [13:0] quad_total;
+  logic [13:0] triangle_total;
+
+  assign u_count   = inner_count[0];
+  assign v_count   = result_domain ? inner_count[0] : inner_count[1];
+  assign innermost = (inner_u_length == 6'd0) | (inner_v_length == 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_ring      <= '0;
+      inner_sum      <= '0;
+      outer_size     <= '0;
+      inner_u_length <= '0;
+      inner_v_length <= '0;
+    end else if (phase == RING_FIRST) begin
+      last_ring      <= (u_count < v_count) ? u_count[6:1] : v_count[6:1];
+      inner_sum      <= 8'(u_count + v_count);
+      outer_size     <= 9'(edge_count[0]) + 9'(edge_count[1]) + 9'(edge_count[2])
+                      + (result_domain ? 9'd0 : 9'(edge_count[3]));
+      inner_u_length <= 6'(u_count - 7'd2);
+      inner_v_length <= 6'(v_count - 7'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      side_product <= '0;
+      ring_product <= '0;
+      inner_size   <= '0;
+    end else if (phase == RING_SECOND) begin
+      side_product <= 12'(inner_sum * 12'(last_ring - 6'd1));
+      ring_product <= 10'(last_ring * 10'(last_ring - 6'd1));
+      if (result_domain) begin
+        inner_size <= innermost ? 9'd1 : 9'(3 * inner_u_length);
+      end else if (innermost) begin
+        inner_size <= 9'(inner_u_length) + 9'(inner_v_length) + 9'd1;
+      end else begin
+        inner_size <= {9'(inner_u_length) + 9'(inner_v_length)} << 1;
+      end
+    end
+  end
+
+  // A quad adds 2 (nu + nv) (rl - 1) - 4 rl (rl - 1) on its closed inner rings
+  // and nu + nv - 4 rl + 1 on the innermost one.
+  assign quad_total = 14'(outer_size) + {1'b0, side_product, 1'b0} - {2'b0, ring_product, 2'b0}
+                    + 14'(inner_sum) - {6'b0, last_ring, 2'b0} + 14'd1;
+  assign triangle_total = 14'(outer_size) + 14'(3 * ring_product) + 14'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      point_total  <= '0;
+      result_valid <= 1'b0;
+    end else begin
+      if (phase == RING_THIRD) begin
+        point_total <= result_domain ? triangle_total[12:0] : quad_total[12:0];
+      end
+      if (phase == RING_THIRD) begin
+        result_valid <= 1'b1;
+      end else if (result_take) begin
+        result_valid <= 1'b0;
+      end
+    end
+  end
+
+endmodule
