@@ -344,6 +344,9 @@ def test_steps():
 # Fractional-even factors whose middle segment rounds to zero length
 ROUNDING_FACTORS = [0x3801, 0x3E01]
 
+# Fractional-even triangle inner factors whose centre ring rounds flat
+CENTRE_FACTORS = [0x2801, 0x2A01, 0x3201, 0x3401, 0x3601, 0x3A01, 0x3C01, 0x3E02]
+
 
 def rounding_slivers(word):
     triangle = (word >> 96) & 1
@@ -380,6 +383,12 @@ def test_rounding_exceptions():
         assert all("clockwise" in problem for problem in problems)
         DEGENERATE[word] = len(degenerate)
         print(f"clockwise slivers in {word:032x}: {problems}")
+    for factor in CENTRE_FACTORS:
+        word = patch([0x200] * 3, [factor], 1, 1)
+        degenerate = []
+        assert not check_all(word, degenerate)
+        assert len(degenerate) == 2
+        DEGENERATE[word] = len(degenerate)
 
 
 # ----------------------------------------------------------------------------
