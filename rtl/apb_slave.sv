@@ -1,0 +1,138 @@
+// ============================================================================
+// apb_slave.sv
+// APB slave and pclk end of the crossing
+// ============================================================================
+
+module apb_slave (
+  input  logic        pclk,
+  input  logic        reset_n,
+  input  logic        scan_en,
+
+  // APB port
+  input  logic        apb_sel,
+  input  logic        apb_enable,
+  input  logic        apb_write,
+  input  logic [11:0] apb_addr,
+  input  logic [31:0] apb_wdata,
+  input  logic [3:0]  apb_strb,
+  output logic [31:0] apb_rdata,
+  output logic        apb_ready,
+  output logic        apb_slverr,
+
+  // Request, held until the acknowledge returns
+  output logic        request_toggle,
+  output logic        held_write,
+  output logic [9:0]  held_address,
+  output logic [31:0] held_wdata,
+  output logic [3:0]  held_strb,
+
+  // Response from the clk end
+  input  logic        acknowledge_toggle,
+  input  logic [31:0] response_rdata,
+  input  logic        response_error,
+
+  // Reset handshake
+  output logic        bus_flag,
+  output logic        bus_acknowledge,
+  input  logic        core_flag,
+  input  logic        core_acknowledge
+);
+
+  logic acknowledge_sync;
+  logic core_flag_sync;
+  logic core_acknowledge_sync;
+
+  sync_bit u_acknowledge_cdc (
+    .clk     (pclk),
+    .data_in (acknowledge_toggle),
+    .data_out(acknowledge_sync)
+  );
+
+  sync_bit u_core_flag_cdc (
+    .clk     (pclk),
+    .data_in (core_flag),
+    .data_out(core_flag_sync)
+  );
+
+  sync_bit u_core_acknowledge_cdc (
+    .clk     (pclk),
+    .data_in (core_acknowledge),
+    .data_out(core_acknowledge_sync)
+  );
+
+  // --------------------------------------------------------------------------
+  // Reset handshake
+  // --------------------------------------------------------------------------
+
+  logic crossing_reset;
+
+  always_ff @(posedge pclk) begin
+    if (!reset_n) begin
+      bus_flag <= 1'b1;
+    end else if (core_acknowledge_sync) begin
+      bus_flag <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    bus_acknowledge <= core_flag_sync;
+  end
+
+  assign crossing_reset = bus_flag || core_acknowledge_sync || core_flag_sync || bus_acknowledge;
+
+  // --------------------------------------------------------------------------
+  // Access control
+  // --------------------------------------------------------------------------
+
+  logic busy;
+  logic access;
+  logic start;
+  logic held_clock;
+
+  assign access = apb_sel && apb_enable && !apb_ready;
+  assign start  = access && !busy && !crossing_reset;
+
+  always_ff @(posedge pclk) begin
+    if (!reset_n) begin
+      busy           <= 1'b0;
+      request_toggle <= 1'b0;
+      apb_ready      <= 1'b0;
+      apb_slverr     <= 1'b0;
+      apb_rdata      <= '0;
+    end else begin
+      apb_ready <= 1'b0;
+      if (crossing_reset) begin
+        busy <= 1'b0;
+        if (access) begin
+          apb_ready  <= 1'b1;
+          apb_slverr <= 1'b1;
+          apb_rdata  <= '0;
+        end
+      end else if (start) begin
+        busy           <= 1'b1;
+        request_toggle <= !request_toggle;
+      end else if (busy && acknowledge_sync == request_toggle) begin
+        busy       <= 1'b0;
+        apb_ready  <= 1'b1;
+        apb_slverr <= response_error;
+        apb_rdata  <= response_rdata;
+      end
+    end
+  end
+
+  // Held request
+  clock_gate u_held_gate (
+    .clk      (pclk),
+    .enable   (start || !reset_n),
+    .scan_en  (scan_en),
+    .gated_clk(held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_write   <= apb_write;
+    held_address <= apb_addr[11:2];
+    held_wdata   <= apb_wdata;
+    held_strb    <= apb_strb;
+  end
+
+endmodule

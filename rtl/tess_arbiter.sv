@@ -1,0 +1,161 @@
+// ============================================================================
+// tess_arbiter.sv
+// Lane arbiters over the eight crossbar slices
+// ============================================================================
+
+module tess_arbiter
+  import tess_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+
+  input  logic [NUM_TILES-1:0]                 request_first,
+  input  logic [NUM_TILES-1:0]                 request_second,
+  input  logic [NUM_TILES-1:0][1:0]            request_lane,
+  input  logic [NUM_TILES-1:0]                 request_head,
+  input  logic [NUM_TILES-1:0][STEP_WIDTH-1:0] request_left,
+
+  output logic [NUM_TILES-1:0]                 grant_first,
+  output logic [NUM_TILES-1:0]                 grant_second,
+  output logic [NUM_LANES-1:0]                 lane_valid
+);
+
+  localparam int N = NUM_TILES;
+
+  // --------------------------------------------------------------------------
+  // Priorities, registered a clock ahead
+  // --------------------------------------------------------------------------
+
+  logic [N-1:0][N-1:0] more_left;
+  logic [N-1:0][N-1:0] same_left;
+  logic [NUM_LANES-1:0][N-1:0] rotation;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      for (int j = 0; j < N; j++) begin
+        more_left[i][j] <= request_left[i] > request_left[j];
+        same_left[i][j] <= request_left[i] == request_left[j];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // First pass: oldest steps, and the head slice's second step
+  // --------------------------------------------------------------------------
+
+  // The second step of the head slice competes in the first pass, so that
+  // the head wins both lanes it asks for.
+  logic [NUM_LANES-1:0][N-1:0] candidate;
+  logic [NUM_LANES-1:0][N-1:0] first_win;
+  logic [NUM_LANES-1:0][N-1:0] second_win;
+  logic [NUM_LANES-1:0]        first_any;
+
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      for (int s = 0; s < N; s++) begin
+        candidate[l][s] = (request_first[s] && request_lane[s] == 2'(l))
+                       || (request_head[s] && request_second[s] && request_lane[s] == 2'(l - 1));
+      end
+    end
+  end
+
+  function automatic logic beats(input int s, input int o,
+                                 input logic [N-1:0] head,
+                                 input logic [N-1:0][N-1:0] more,
+                                 input logic [N-1:0][N-1:0] same,
+                                 input logic [N-1:0] turn);
+    logic rotation_first;
+    rotation_first = (turn[s] != turn[o]) ? turn[s] : (s < o);
+    if (head[s] != head[o]) begin
+      return head[s];
+    end
+    return more[s][o] || (same[s][o] && rotation_first);
+  endfunction
+
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      for (int s = 0; s < N; s++) begin
+        first_win[l][s] = candidate[l][s];
+        for (int o = 0; o < N; o++) begin
+          if (o != s && candidate[l][o]
+              && !beats(s, o, request_head, more_left, same_left, rotation[l])) begin
+            first_win[l][s] = 1'b0;
+          end
+        end
+      end
+      first_any[l] = |first_win[l];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Second pass: next step of the previous lane's winner
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      for (int s = 0; s < N; s++) begin
+        second_win[l][s] = !first_any[l] && first_win[(l + NUM_LANES - 1) % NUM_LANES][s]
+                        && !request_head[s] && request_second[s]
+                        && request_lane[s] == 2'(l - 1);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < N; s++) begin
+      grant_first[s]  = 1'b0;
+      grant_second[s] = 1'b0;
+      for (int l = 0; l < NUM_LANES; l++) begin
+        if (request_lane[s] == 2'(l)) begin
+          grant_first[s] = grant_first[s] || first_win[l][s];
+        end
+        if (request_lane[s] == 2'(l - 1)) begin
+          grant_second[s] = grant_second[s] || first_win[l][s] || second_win[l][s];
+        end
+      end
+    end
+    for (int l = 0; l < NUM_LANES; l++) begin
+      lane_valid[l] = first_any[l] || (|second_win[l]);
+    end
+  end
+
+  // Round robin: after a grant the winner goes last among equals
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotation <= '1;
+    end else begin
+      for (int l = 0; l < NUM_LANES; l++) begin
+        if (first_any[l]) begin
+          for (int s = 0; s < N; s++) begin
+            rotation[l][s] <= 1'b0;
+            for (int w = 0; w < s; w++) begin
+              if (first_win[l][w]) begin
+                rotation[l][s] <= 1'b1;
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane_check
+    a_one_winner: assert property (@(posedge clk) disable iff (!rst_n)
+      ((first_win[l] | second_win[l]) & ((first_win[l] | second_win[l]) - 1'b1)) == '0);
+  end
+
+  a_one_head: assert property (@(posedge clk) disable iff (!rst_n)
+    ((request_head & request_first) & ((request_head & request_first) - 1'b1)) == '0);
+
+  a_head_wins: assert property (@(posedge clk) disable iff (!rst_n)
+    ((request_head & request_first) & ~grant_first) == '0
+    && ((request_head & request_second) & ~grant_second) == '0);
+
+  a_second_needs_first: assert property (@(posedge clk) disable iff (!rst_n)
+    (grant_second & ~grant_first) == '0);
+
+endmodule

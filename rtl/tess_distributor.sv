@@ -1,0 +1,171 @@
+// ============================================================================
+// tess_distributor.sv
+// Patch intake, cull test, tag assignment and tile hand-off
+// ============================================================================
+
+module tess_distributor
+  import tess_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  // Patch port
+  input  logic                       patch_valid,
+  output logic                       patch_ready,
+  input  logic [PATCH_WIDTH-1:0]     patch_data,
+
+  // Tile hand-off
+  input  logic [NUM_TILES-1:0]       tile_free,
+  output logic [NUM_TILES-1:0]       handoff_valid,
+  output logic [PATCH_WIDTH-1:0]     handoff_data,
+  output logic [TAG_WIDTH-1:0]       handoff_tag,
+
+  // Queue slots
+  output logic                       assign_valid,
+  output logic [TAG_WIDTH-1:0]       assign_tag,
+  output logic                       assign_culled,
+  input  logic                       release_valid,
+  input  logic [2:0]                 release_slot,
+
+  // Status and counter events
+  output logic                       patch_event,
+  output logic [3:0]                 slots_in_use
+);
+
+  localparam int SLOTS = 8;
+
+  logic                   patch_full;
+  logic [PATCH_WIDTH-1:0] patch_word;
+  logic [TAG_WIDTH-1:0]   next_tag;
+  logic [SLOTS-1:0]       slot_busy;
+  logic [NUM_TILES-1:0]   offer_previous;
+  logic [2:0]             last_tile;
+
+  logic                   patch_load;
+  logic                   culled;
+  logic                   tag_free;
+  logic [NUM_TILES-1:0]   eligible;
+  logic                   tile_found;
+  logic [2:0]             chosen_tile;
+  logic                   patch_move;
+  logic [NUM_TILES-1:0]   offer_now;
+  logic                   full_next;
+  logic [2:0]             slot_next;
+  logic [NUM_TILES-1:0]   eligible_next;
+  logic                   move_next;
+
+  // Cull test on the raw factors that the domain uses
+  assign culled = (patch_word[15:0] == 16'd0)
+               || (patch_word[31:16] == 16'd0)
+               || (patch_word[47:32] == 16'd0)
+               || (!patch_word[PATCH_DOMAIN] && (patch_word[63:48] == 16'd0));
+
+  // Tile choice, round robin after the last tile served
+  assign eligible = tile_free & ~handoff_valid & ~offer_previous;
+
+  always_comb begin
+    tile_found  = 1'b0;
+    chosen_tile = '0;
+    for (int k = 1; k <= NUM_TILES; k++) begin
+      if (!tile_found && eligible[last_tile + 3'(k)]) begin
+        tile_found  = 1'b1;
+        chosen_tile = last_tile + 3'(k);
+      end
+    end
+  end
+
+  assign tag_free   = !slot_busy[next_tag[2:0]];
+  assign patch_move = patch_full && tag_free && (culled || tile_found);
+  assign patch_load = patch_valid && patch_ready;
+
+  always_comb begin
+    offer_now = '0;
+    if (patch_move && !culled) begin
+      offer_now[chosen_tile] = 1'b1;
+    end
+  end
+
+  // Ready look-ahead
+  // The tile-free flags lag the tiles by two clocks, so a tile offered a
+  // patch in the last three clocks is not counted on for the next clock.
+  assign full_next     = patch_load || (patch_full && !patch_move);
+  assign slot_next     = next_tag[2:0] + 3'(patch_move);
+  assign eligible_next = tile_free & ~offer_now & ~handoff_valid & ~offer_previous;
+  assign move_next     = !slot_busy[slot_next] && (|eligible_next);
+
+  // Patch input register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      patch_full  <= 1'b0;
+      patch_ready <= 1'b0;
+      patch_event <= 1'b0;
+    end else begin
+      patch_full  <= full_next;
+      patch_ready <= !full_next || move_next;
+      patch_event <= patch_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (patch_load) begin
+      patch_word <= patch_data;
+    end
+  end
+
+  // Tag counter and slot use
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_tag  <= '0;
+      slot_busy <= '0;
+    end else begin
+      if (patch_move) begin
+        next_tag <= next_tag + 1'b1;
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        if (patch_move && next_tag[2:0] == 3'(s)) begin
+          slot_busy[s] <= 1'b1;
+        end else if (release_valid && release_slot == 3'(s)) begin
+          slot_busy[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Hand-off register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      handoff_valid  <= '0;
+      offer_previous <= '0;
+      last_tile      <= 3'(NUM_TILES - 1);
+      assign_valid   <= 1'b0;
+    end else begin
+      handoff_valid  <= offer_now;
+      offer_previous <= handoff_valid;
+      assign_valid   <= patch_move;
+      if (patch_move && !culled) begin
+        last_tile <= chosen_tile;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (patch_move) begin
+      handoff_data  <= patch_word;
+      handoff_tag   <= next_tag;
+      assign_tag    <= next_tag;
+      assign_culled <= culled;
+    end
+  end
+
+  always_comb begin
+    slots_in_use = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      slots_in_use = slots_in_use + 4'(slot_busy[s]);
+    end
+  end
+
+  // Assertions
+  a_ready_implies_room: assert property (@(posedge clk) disable iff (!rst_n)
+    patch_ready |-> (!patch_full || patch_move));
+
+endmodule

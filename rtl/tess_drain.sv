@@ -1,0 +1,469 @@
+// ============================================================================
+// tess_drain.sv
+// Queue control, head tracking and record port
+// ============================================================================
+
+module tess_drain
+  import tess_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
+
+  // Record port
+  output logic                                  rec_valid,
+  input  logic                                  rec_ready,
+  output logic [NUM_BANKS*RECORD_WIDTH-1:0]     rec_data,
+  output logic [NUM_BANKS-1:0]                  rec_keep,
+  output logic                                  rec_last,
+
+  // Slot assignment and release
+  input  logic                                  assign_valid,
+  input  logic [TAG_WIDTH-1:0]                  assign_tag,
+  input  logic                                  assign_culled,
+  output logic                                  release_valid,
+  output logic [2:0]                            release_slot,
+
+  // Lane writes and last-step arrivals
+  input  logic [NUM_LANES-1:0]                  lane_write_valid,
+  input  logic [NUM_LANES-1:0][2:0]             lane_write_slot,
+  input  logic [NUM_LANES-1:0]                  lane_write_last,
+  input  logic [NUM_TILES-1:0]                  last_arrival,
+  input  logic [NUM_TILES-1:0][TAG_WIDTH-1:0]   last_arrival_tag,
+
+  // Queue read
+  output logic                                  read_enable,
+  output logic [6:0]                            read_address,
+  input  logic [NUM_BANKS-1:0][RECORD_WIDTH-1:0] read_data,
+
+  // Head state for the slices
+  output logic [TAG_WIDTH-1:0]                  head_tag,
+  output logic [11:0]                           head_row_limit,
+  output logic                                  first_open_valid,
+  output logic [TAG_WIDTH-1:0]                  first_open_tag,
+  output logic [7:0]                            slot_near,
+  output logic                                  head_caught_up,
+  output logic                                  drain_backlog,
+
+  // Counter events
+  output logic                                  beat_event,
+  output logic                                  stall_event,
+  output logic [3:0]                            point_count,
+  output logic [3:0]                            triangle_count,
+
+  // Head-patch bound check
+  output logic [7:0][STEP_WIDTH-1:0]            check_delivered,
+  output logic [7:0]                            check_generation
+);
+
+  localparam int SLOTS        = 8;
+  localparam int BUFFER_DEPTH = 3;
+  localparam int BEATS_AHEAD  = BUFFER_DEPTH + 1;
+  localparam int NEAR_ROWS    = 6;
+
+  // --------------------------------------------------------------------------
+  // Slot state
+  // --------------------------------------------------------------------------
+
+  logic [SLOTS-1:0]                 slot_busy;
+  logic [SLOTS-1:0]                 slot_culled;
+  logic [SLOTS-1:0][STEP_WIDTH-1:0] written;
+  logic [SLOTS-1:0]                 last_written;
+  logic [SLOTS-1:0]                 last_seen;
+
+  logic [2:0]            head_slot;
+  logic [STEP_WIDTH-1:0] sent;
+  logic [2:0]            pending;
+  logic                  advance;
+
+  assign head_slot = head_tag[2:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_busy    <= '0;
+      slot_culled  <= '0;
+      written      <= '0;
+      last_written <= '0;
+      last_seen    <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        logic [2:0] writes;
+        logic       last;
+        writes = '0;
+        last   = 1'b0;
+        for (int l = 0; l < NUM_LANES; l++) begin
+          if (lane_write_valid[l] && lane_write_slot[l] == 3'(s)) begin
+            writes = writes + 3'd1;
+            last   = last || lane_write_last[l];
+          end
+        end
+        for (int t = 0; t < NUM_TILES; t++) begin
+          if (last_arrival[t] && last_arrival_tag[t][2:0] == 3'(s)) begin
+            last_seen[s] <= 1'b1;
+          end
+        end
+        if (assign_valid && assign_tag[2:0] == 3'(s)) begin
+          slot_busy[s]    <= 1'b1;
+          slot_culled[s]  <= assign_culled;
+          written[s]      <= '0;
+          last_written[s] <= 1'b0;
+          last_seen[s]    <= 1'b0;
+        end else begin
+          if (advance && head_slot == 3'(s)) begin
+            slot_busy[s] <= 1'b0;
+          end
+          written[s] <= written[s] + STEP_WIDTH'(writes);
+          if (last) begin
+            last_written[s] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Oldest patch still being generated, from the head on
+  always_comb begin
+    logic stop;
+    stop             = 1'b0;
+    first_open_valid = 1'b0;
+    first_open_tag   = head_tag;
+    for (int k = 0; k < SLOTS; k++) begin
+      logic [TAG_WIDTH-1:0] tag;
+      tag = head_tag + TAG_WIDTH'(k);
+      if (!stop) begin
+        if (!slot_busy[tag[2:0]]) begin
+          stop = 1'b1;
+        end else if (!slot_culled[tag[2:0]] && !last_seen[tag[2:0]]) begin
+          stop             = 1'b1;
+          first_open_valid = 1'b1;
+          first_open_tag   = tag;
+        end
+      end
+    end
+  end
+
+  // Rows still to read ahead of each patch
+  // The drain reads at most one row a clock, so a patch with few rows ahead
+  // of it can become the head within a few clocks. The count lags by two
+  // clocks, which the threshold covers. A culled patch counts as one row.
+  function automatic logic [3:0] add_rows(input logic [3:0] left, input logic [3:0] right);
+    logic [4:0] sum;
+    sum = 5'(left) + 5'(right);
+    return sum[4] ? 4'd15 : sum[3:0];
+  endfunction
+
+  logic [SLOTS-1:0][3:0] rows_left;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic [STEP_WIDTH-1:0] rows;
+      rows = (written[s] + STEP_WIDTH'(3)) >> 2;
+      if (head_slot == 3'(s)) begin
+        rows = (written[s] == sent) ? '0 : rows - (sent >> 2);
+      end
+      if (!slot_busy[s]) begin
+        rows_left[s] <= '0;
+      end else if (slot_culled[s]) begin
+        rows_left[s] <= 4'd1;
+      end else begin
+        rows_left[s] <= (rows > STEP_WIDTH'(15)) ? 4'd15 : rows[3:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [SLOTS-1:0][3:0] ahead;
+    for (int k = 0; k < SLOTS; k++) begin
+      ahead[k] = (k == 0) ? 4'd0 : rows_left[head_slot + 3'(k - 1)];
+    end
+    for (int span = 1; span < SLOTS; span = span * 2) begin
+      for (int k = SLOTS - 1; k >= span; k--) begin
+        ahead[k] = add_rows(ahead[k], ahead[k - span]);
+      end
+    end
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_near[head_slot + 3'(k)] <= ahead[k] <= 4'(NEAR_ROWS);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read issue
+  // --------------------------------------------------------------------------
+
+  logic [STEP_WIDTH-1:0] head_written;
+  logic                  head_live;
+  logic                  release_culled;
+  logic                  available;
+  logic                  room;
+  logic                  issue;
+  logic [STEP_WIDTH-1:0] row_next;
+  logic [STEP_WIDTH-1:0] sent_after;
+  logic                  last_beat;
+  logic [STEP_WIDTH-1:0] sent_next;
+  logic [STEP_WIDTH-1:0] last_step;
+  logic [3:0]            step_mask;
+
+  assign head_written   = written[head_slot];
+  assign head_live      = slot_busy[head_slot] && !slot_culled[head_slot];
+  assign release_culled = slot_busy[head_slot] && slot_culled[head_slot];
+  assign available      = head_live && head_written != sent;
+  assign room           = pending < 3'(BEATS_AHEAD);
+  assign issue          = available && room;
+
+  assign row_next   = {sent[STEP_WIDTH-1:2] + 1'b1, 2'b00};
+  assign sent_after = (head_written >= row_next) ? row_next : head_written;
+  assign last_beat  = issue && last_written[head_slot] && sent_after == head_written;
+  assign advance    = release_culled || last_beat;
+  assign sent_next  = advance ? '0 : issue ? sent_after : sent;
+  assign last_step  = sent_after - 1'b1;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      step_mask[p] = 2'(p) >= sent[1:0] && 2'(p) <= last_step[1:0];
+    end
+  end
+
+  assign read_enable  = issue;
+  assign read_address = {head_slot, sent[5:2]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_tag       <= '0;
+      sent           <= '0;
+      head_row_limit <= 12'd16;
+      head_caught_up <= 1'b1;
+      drain_backlog  <= 1'b0;
+      release_valid  <= 1'b0;
+    end else begin
+      if (advance) begin
+        head_tag <= head_tag + 1'b1;
+      end
+      sent           <= sent_next;
+      head_row_limit <= {1'b0, sent_next[STEP_WIDTH-1:2]} + 12'd16;
+      head_caught_up <= !available;
+      drain_backlog  <= available && !room;
+      release_valid  <= advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_slot <= head_slot;
+  end
+
+  // --------------------------------------------------------------------------
+  // Read-data buffer
+  // --------------------------------------------------------------------------
+
+  // The buffer and the output register hold every beat issued and not yet
+  // taken, because rec_ready is seen only after the read is issued.
+  logic                  meta_valid;
+  logic [3:0]            meta_mask;
+  logic                  meta_last;
+  logic [TAG_WIDTH-1:0]  meta_tag;
+  logic [STEP_WIDTH-1:0] meta_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta_valid <= 1'b0;
+    end else begin
+      meta_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    meta_mask <= step_mask;
+    meta_last <= last_beat;
+    meta_tag  <= head_tag;
+    meta_end  <= sent_after;
+  end
+
+  logic [NUM_BANKS-1:0][SLOT_WIDTH-1:0] beat_slots;
+  logic [NUM_BANKS-1:0]                 beat_keep;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      beat_slots[b] = {read_data[b][RECORD_WIDTH-1 -: 2], read_data[b][PAYLOAD_WIDTH-1:0]};
+      beat_keep[b]  = meta_mask[b/2] && read_data[b][RECORD_WIDTH-1 -: 2] != KIND_EMPTY;
+    end
+  end
+
+  logic [NUM_BANKS-1:0][SLOT_WIDTH-1:0] buffer_slots [BUFFER_DEPTH];
+  logic [NUM_BANKS-1:0]                 buffer_keep  [BUFFER_DEPTH];
+  logic                                 buffer_last  [BUFFER_DEPTH];
+  logic [TAG_WIDTH-1:0]                 buffer_tag   [BUFFER_DEPTH];
+  logic [STEP_WIDTH-1:0]                buffer_end   [BUFFER_DEPTH];
+  logic [1:0]                           buffer_read;
+  logic [1:0]                           buffer_write;
+  logic [1:0]                           buffer_count;
+  logic                                 output_load;
+  logic                                 buffer_pop;
+
+  for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_buffer
+    logic                                 entry_clock;
+    logic [NUM_BANKS-1:0][SLOT_WIDTH-1:0] entry_slots;
+    logic [NUM_BANKS-1:0]                 entry_keep;
+    logic                                 entry_last;
+    logic [TAG_WIDTH-1:0]                 entry_tag;
+    logic [STEP_WIDTH-1:0]                entry_end;
+
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   ((meta_valid && buffer_write == 2'(e)) || !rst_n),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_slots <= beat_slots;
+      entry_keep  <= beat_keep;
+      entry_last  <= meta_last;
+      entry_tag   <= meta_tag;
+      entry_end   <= meta_end;
+    end
+
+    assign buffer_slots[e] = entry_slots;
+    assign buffer_keep[e]  = entry_keep;
+    assign buffer_last[e]  = entry_last;
+    assign buffer_tag[e]   = entry_tag;
+    assign buffer_end[e]   = entry_end;
+  end
+
+  function automatic logic [1:0] next_entry(input logic [1:0] entry);
+    return (entry == 2'(BUFFER_DEPTH - 1)) ? 2'd0 : entry + 2'd1;
+  endfunction
+
+  assign output_load = !rec_valid || rec_ready;
+  assign buffer_pop  = output_load && buffer_count != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_read  <= '0;
+      buffer_write <= '0;
+      buffer_count <= '0;
+      pending      <= '0;
+    end else begin
+      if (meta_valid) begin
+        buffer_write <= next_entry(buffer_write);
+      end
+      if (buffer_pop) begin
+        buffer_read <= next_entry(buffer_read);
+      end
+      buffer_count <= buffer_count + 2'(meta_valid) - 2'(buffer_pop);
+      pending      <= pending + 3'(issue) - 3'(rec_valid && rec_ready);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Output register
+  // --------------------------------------------------------------------------
+
+  logic [NUM_BANKS-1:0][SLOT_WIDTH-1:0] head_slots;
+  logic [NUM_BANKS-1:0]                 head_keep;
+  logic [3:0]                           head_points;
+  logic [3:0]                           head_triangles;
+  logic [3:0]                           output_points;
+  logic [3:0]                           output_triangles;
+
+  assign head_slots = buffer_slots[buffer_read];
+  assign head_keep  = buffer_keep[buffer_read];
+
+  always_comb begin
+    head_points    = '0;
+    head_triangles = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (head_keep[b] && head_slots[b][SLOT_WIDTH-1 -: 2] == KIND_POINT) begin
+        head_points = head_points + 4'd1;
+      end
+      if (head_keep[b] && head_slots[b][SLOT_WIDTH-1 -: 2] == KIND_TRIANGLE) begin
+        head_triangles = head_triangles + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rec_valid <= 1'b0;
+    end else if (output_load) begin
+      rec_valid <= buffer_count != 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_pop) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        rec_data[b*RECORD_WIDTH +: RECORD_WIDTH] <= head_keep[b]
+          ? {head_slots[b][SLOT_WIDTH-1 -: 2], buffer_tag[buffer_read], 13'd0,
+             head_slots[b][PAYLOAD_WIDTH-1:0]}
+          : '0;
+      end
+      rec_keep         <= head_keep;
+      rec_last         <= buffer_last[buffer_read];
+      output_points    <= head_points;
+      output_triangles <= head_triangles;
+    end
+  end
+
+  // Counter events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_event     <= 1'b0;
+      stall_event    <= 1'b0;
+      point_count    <= '0;
+      triangle_count <= '0;
+    end else begin
+      beat_event     <= rec_valid && rec_ready;
+      stall_event    <= rec_valid && !rec_ready;
+      point_count    <= (rec_valid && rec_ready) ? output_points : 4'd0;
+      triangle_count <= (rec_valid && rec_ready) ? output_triangles : 4'd0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  a_buffer_room: assert property (@(posedge clk) disable iff (!rst_n)
+    meta_valid |-> buffer_count != 2'(BUFFER_DEPTH) || buffer_pop);
+
+  a_pending_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    pending <= 3'(BEATS_AHEAD));
+
+  a_written_order: assert property (@(posedge clk) disable iff (!rst_n)
+    head_live |-> sent <= head_written);
+
+  a_beat_kept: assert property (@(posedge clk) disable iff (!rst_n)
+    rec_valid |-> rec_keep != '0);
+
+  logic                                 stalled;
+  logic [NUM_BANKS*RECORD_WIDTH-1:0]    stalled_data;
+  logic [NUM_BANKS-1:0]                 stalled_keep;
+  logic                                 stalled_last;
+
+  always_ff @(posedge clk) begin
+    stalled      <= rst_n && rec_valid && !rec_ready;
+    stalled_data <= rec_data;
+    stalled_keep <= rec_keep;
+    stalled_last <= rec_last;
+  end
+
+  a_beat_holds: assert property (@(posedge clk) disable iff (!rst_n)
+    stalled |-> rec_valid && rec_data == stalled_data && rec_keep == stalled_keep
+                && rec_last == stalled_last);
+
+  // Steps of each slot that have reached the output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_delivered  <= '0;
+      check_generation <= '0;
+    end else begin
+      if (buffer_pop) begin
+        check_delivered[buffer_tag[buffer_read][2:0]] <= buffer_end[buffer_read];
+      end
+      if (assign_valid) begin
+        check_delivered[assign_tag[2:0]]  <= '0;
+        check_generation[assign_tag[2:0]] <= !check_generation[assign_tag[2:0]];
+      end
+    end
+  end
+
+endmodule

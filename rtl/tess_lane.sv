@@ -1,0 +1,68 @@
+// ============================================================================
+// tess_lane.sv
+// Index-builder lane, step to two queue records
+// ============================================================================
+
+module tess_lane
+  import tess_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  input  logic                    step_valid,
+  input  logic [W-1:0]            step,
+
+  output logic                    write_valid,
+  output logic [6:0]              write_address,
+  output logic [RECORD_WIDTH-1:0] write_even,
+  output logic [RECORD_WIDTH-1:0] write_odd,
+  output logic                    write_last
+);
+
+  logic                 input_valid;
+  logic [SLOT_WIDTH-1:0] input_slot0;
+  logic [SLOT_WIDTH-1:0] input_slot1;
+  logic [3:0]           input_row;
+  logic [TAG_WIDTH-1:0] input_tag;
+  logic                 input_last;
+
+  // Input register after the pocket multiplexers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= step_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_slot0 <= step[STEP_SLOT0_LSB +: SLOT_WIDTH];
+    input_slot1 <= step[STEP_SLOT1_LSB +: SLOT_WIDTH];
+    input_row   <= step[STEP_INDEX_LSB + 2 +: 4];
+    input_tag   <= step[STEP_TAG_LSB +: TAG_WIDTH];
+    input_last  <= step[STEP_LAST_BIT];
+  end
+
+  // Record: kind, tag, zero bits, payload
+  function automatic logic [RECORD_WIDTH-1:0] record(input logic [SLOT_WIDTH-1:0] slot,
+                                                     input logic [TAG_WIDTH-1:0] tag);
+    return {slot[SLOT_WIDTH-1 -: 2], tag, 13'd0, slot[PAYLOAD_WIDTH-1:0]};
+  endfunction
+
+  // Output register, written to the queue at the next edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= input_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_address <= {input_tag[2:0], input_row};
+    write_even    <= record(input_slot0, input_tag);
+    write_odd     <= record(input_slot1, input_tag);
+    write_last    <= input_last;
+  end
+
+endmodule

@@ -1,0 +1,436 @@
+// ============================================================================
+// tess_slice.sv
+// Crossbar slice with step FIFO and head pacing
+// ============================================================================
+
+module tess_slice
+  import tess_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+
+  // Tile ports
+  input  logic                                tile_in_ready,
+  input  logic [1:0]                          tile_step_valid,
+  input  logic [2*W-1:0]                      tile_step_data,
+  output logic [1:0]                          step_credit,
+  output logic                                step_hold,
+
+  // Distributor
+  output logic                                tile_free,
+  input  logic                                handoff_valid,
+  input  logic [TAG_WIDTH-1:0]                handoff_tag,
+
+  // Queue state
+  input  logic [TAG_WIDTH-1:0]                head_tag,
+  input  logic [11:0]                         head_row_limit,
+  input  logic                                first_open_valid,
+  input  logic [TAG_WIDTH-1:0]                first_open_tag,
+  input  logic [7:0]                          slot_near,
+  input  logic                                head_caught_up,
+  input  logic                                drain_backlog,
+  output logic                                last_arrival,
+  output logic [TAG_WIDTH-1:0]                last_arrival_tag,
+  output logic                                holding,
+
+  // Arbitration
+  output logic                                request_first,
+  output logic                                request_second,
+  output logic [1:0]                          request_lane,
+  output logic                                request_head,
+  output logic [STEP_WIDTH-1:0]               request_left,
+  input  logic                                grant_first,
+  input  logic                                grant_second,
+  output logic [NUM_LANES-1:0][W-1:0]         lane_step,
+
+  // Head-patch bound check
+  input  logic                                check_ready,
+  input  logic [7:0][STEP_WIDTH-1:0]          check_delivered,
+  input  logic [7:0]                          check_generation
+);
+
+  localparam int BANK_DEPTH = FIFO_DEPTH / 2;
+  localparam int TAG_QUEUE  = 8;
+
+  // --------------------------------------------------------------------------
+  // Step word fields
+  // --------------------------------------------------------------------------
+
+  function automatic logic [TAG_WIDTH-1:0] step_tag(input logic [W-1:0] step);
+    return step[STEP_TAG_LSB +: TAG_WIDTH];
+  endfunction
+
+  function automatic logic [STEP_WIDTH-1:0] step_index(input logic [W-1:0] step);
+    return step[STEP_INDEX_LSB +: STEP_WIDTH];
+  endfunction
+
+  // A step may be written only while its queue row is free
+  function automatic logic row_open(input logic [W-1:0] step,
+                                    input logic [TAG_WIDTH-1:0] head,
+                                    input logic [11:0] limit);
+    logic [STEP_WIDTH-1:0] index;
+    index = step[STEP_INDEX_LSB +: STEP_WIDTH];
+    if (step[STEP_TAG_LSB +: TAG_WIDTH] == head) begin
+      return {1'b0, index[STEP_WIDTH-1:2]} < limit;
+    end
+    return index < STEP_WIDTH'(64);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Partner registers
+  // --------------------------------------------------------------------------
+
+  logic [1:0]   input_valid;
+  logic [W-1:0] input_step [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= '0;
+      tile_free   <= 1'b0;
+    end else begin
+      input_valid <= tile_step_valid;
+      tile_free   <= tile_in_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_step[0] <= tile_step_data[W-1:0];
+    input_step[1] <= tile_step_data[2*W-1:W];
+  end
+
+  // --------------------------------------------------------------------------
+  // Step FIFO, even and odd banks
+  // --------------------------------------------------------------------------
+
+  // Entry e sits in bank e % 2 at row e / 2, so the oldest two steps always
+  // come from different banks and each bank needs one read port.
+  logic [W-1:0] even_bank [BANK_DEPTH];
+  logic [W-1:0] odd_bank  [BANK_DEPTH];
+  logic [3:0]   read_pointer;
+  logic [3:0]   write_pointer;
+  logic [3:0]   fifo_count;
+
+  logic [2:0]   even_row;
+  logic [2:0]   odd_row;
+  logic [W-1:0] even_word;
+  logic [W-1:0] odd_word;
+  logic [W-1:0] fifo_first;
+  logic [W-1:0] fifo_second;
+
+  assign odd_row   = read_pointer[3:1];
+  assign even_row  = !read_pointer[0] ? read_pointer[3:1]
+                   : (read_pointer[3:1] == 3'(BANK_DEPTH - 1)) ? 3'd0
+                   : read_pointer[3:1] + 3'd1;
+  assign even_word = even_bank[even_row];
+  assign odd_word  = odd_bank[odd_row];
+
+  assign fifo_first  = read_pointer[0] ? odd_word : even_word;
+  assign fifo_second = read_pointer[0] ? even_word : odd_word;
+
+  // --------------------------------------------------------------------------
+  // Oldest two steps and lane requests
+  // --------------------------------------------------------------------------
+
+  logic         fifo_empty;
+  logic         fifo_single;
+  logic [W-1:0] oldest;
+  logic [W-1:0] second;
+  logic         oldest_valid;
+  logic         second_valid;
+  logic         second_same;
+
+  assign fifo_empty  = fifo_count == 4'd0;
+  assign fifo_single = fifo_count == 4'd1;
+
+  assign oldest       = fifo_empty ? input_step[0] : fifo_first;
+  assign oldest_valid = !fifo_empty || input_valid[0];
+  assign second       = !(fifo_empty || fifo_single) ? fifo_second
+                      : fifo_single ? input_step[0]
+                      : input_step[1];
+  assign second_valid = !(fifo_empty || fifo_single)
+                      || (fifo_single && input_valid[0])
+                      || (fifo_empty && input_valid[1]);
+  assign second_same  = step_tag(second) == step_tag(oldest);
+
+  assign request_first  = oldest_valid && row_open(oldest, head_tag, head_row_limit);
+  assign request_second = request_first && second_valid && second_same
+                       && row_open(second, head_tag, head_row_limit);
+  assign request_lane   = oldest[STEP_INDEX_LSB +: 2];
+  assign request_head   = oldest_valid && (step_tag(oldest) == head_tag);
+  assign request_left   = oldest[STEP_LEFT_LSB +: STEP_WIDTH];
+
+  // Pocket multiplexers
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      lane_step[l] = '0;
+      if (grant_first && request_lane == 2'(l)) begin
+        lane_step[l] = oldest;
+      end
+      if (grant_second && request_lane == 2'(l - 1)) begin
+        lane_step[l] = second;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // FIFO update
+  // --------------------------------------------------------------------------
+
+  logic [1:0]   granted;
+  logic [1:0]   input_count;
+  logic [1:0]   from_fifo;
+  logic [1:0]   from_input;
+  logic [1:0]   push_count;
+  logic [3:0]   fifo_count_next;
+  logic [W-1:0] push_first;
+  logic [W-1:0] push_second;
+  logic [W-1:0] even_write_data;
+  logic [W-1:0] odd_write_data;
+  logic [3:0]   write_second;
+  logic [FIFO_DEPTH-1:0] entry_write;
+
+  assign granted     = 2'(grant_first) + 2'(grant_second);
+  assign input_count = 2'(input_valid[0]) + 2'(input_valid[1]);
+  assign from_fifo   = (fifo_count >= 4'(granted)) ? granted : fifo_count[1:0];
+  assign from_input  = granted - from_fifo;
+  assign push_count  = input_count - from_input;
+
+  assign fifo_count_next = fifo_count - 4'(from_fifo) + 4'(push_count);
+
+  assign push_first  = (from_input == 2'd0) ? input_step[0] : input_step[1];
+  assign push_second = input_step[1];
+
+  assign even_write_data = write_pointer[0] ? push_second : push_first;
+  assign odd_write_data  = write_pointer[0] ? push_first : push_second;
+
+  assign write_second = (write_pointer == 4'(FIFO_DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
+
+  always_comb begin
+    for (int e = 0; e < FIFO_DEPTH; e++) begin
+      entry_write[e] = (push_count != 2'd0 && write_pointer == 4'(e))
+                    || (push_count == 2'd2 && write_second == 4'(e));
+    end
+  end
+
+  for (genvar r = 0; r < BANK_DEPTH; r++) begin : g_fifo_row
+    logic         even_clock;
+    logic         odd_clock;
+    logic [W-1:0] even_entry;
+    logic [W-1:0] odd_entry;
+
+    clock_gate u_even_gate (
+      .clk      (clk),
+      .enable   (entry_write[2*r] || !rst_n),
+      .scan_en  (scan_en),
+      .gated_clk(even_clock)
+    );
+
+    clock_gate u_odd_gate (
+      .clk      (clk),
+      .enable   (entry_write[2*r+1] || !rst_n),
+      .scan_en  (scan_en),
+      .gated_clk(odd_clock)
+    );
+
+    always_ff @(posedge even_clock) begin
+      even_entry <= even_write_data;
+    end
+
+    always_ff @(posedge odd_clock) begin
+      odd_entry <= odd_write_data;
+    end
+
+    assign even_bank[r] = even_entry;
+    assign odd_bank[r]  = odd_entry;
+  end
+
+  function automatic logic [3:0] advance(input logic [3:0] pointer, input logic [1:0] count);
+    logic [4:0] sum;
+    sum = 5'(pointer) + 5'(count);
+    return (sum >= 5'(FIFO_DEPTH)) ? 4'(sum - 5'(FIFO_DEPTH)) : sum[3:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer  <= '0;
+      write_pointer <= '0;
+      fifo_count    <= '0;
+      step_credit   <= '0;
+    end else begin
+      read_pointer  <= advance(read_pointer, from_fifo);
+      write_pointer <= advance(write_pointer, push_count);
+      fifo_count    <= fifo_count_next;
+      step_credit   <= granted;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Tags of the tile's patches
+  // --------------------------------------------------------------------------
+
+  logic [TAG_WIDTH-1:0] tag_queue [TAG_QUEUE];
+  logic [2:0]           tag_read;
+  logic [2:0]           tag_write;
+  logic [3:0]           tag_count;
+  logic                 current_valid;
+  logic [TAG_WIDTH-1:0] current_tag;
+
+  assign last_arrival     = (input_valid[0] && input_step[0][STEP_LAST_BIT])
+                         || (input_valid[1] && input_step[1][STEP_LAST_BIT]);
+  assign last_arrival_tag = step_tag(input_step[0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_read  <= '0;
+      tag_write <= '0;
+      tag_count <= '0;
+    end else begin
+      if (handoff_valid) begin
+        tag_write <= tag_write + 3'd1;
+      end
+      if (last_arrival) begin
+        tag_read <= tag_read + 3'd1;
+      end
+      tag_count <= tag_count + 4'(handoff_valid) - 4'(last_arrival);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (handoff_valid) begin
+      tag_queue[tag_write] <= handoff_tag;
+    end
+  end
+
+  assign current_valid = tag_count != 4'd0;
+  assign current_tag   = tag_queue[tag_read];
+  assign holding       = current_valid;
+
+  // --------------------------------------------------------------------------
+  // Head pacing
+  // --------------------------------------------------------------------------
+
+  // The tile is also held while its patch is the oldest one still being
+  // generated, is not yet the head and has few rows ahead of it in the
+  // queue, because it can then become the head within a few clocks and its
+  // steps would queue behind a backlog.
+  logic current_head;
+  logic pacing;
+  logic backlog;
+
+  assign current_head = current_valid && current_tag == head_tag;
+  assign pacing       = current_valid && !current_head && first_open_valid
+                     && current_tag == first_open_tag && slot_near[current_tag[2:0]];
+  assign backlog      = fifo_count_next != 4'd0 || drain_backlog
+                     || (step_hold && !head_caught_up);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_hold <= 1'b0;
+    end else begin
+      step_hold <= pacing || (current_head && backlog);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  a_pair_order: assert property (@(posedge clk) disable iff (!rst_n)
+    input_valid[1] |-> input_valid[0]);
+
+  a_pair_one_patch: assert property (@(posedge clk) disable iff (!rst_n)
+    input_valid[1] |-> step_tag(input_step[1]) == step_tag(input_step[0]));
+
+  a_fifo_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    fifo_count_next <= 4'(FIFO_DEPTH));
+
+  a_grant_order: assert property (@(posedge clk) disable iff (!rst_n)
+    (!grant_second || (grant_first && request_second)) && (!grant_first || request_first));
+
+  a_steps_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+    request_second |-> step_index(second) == step_index(oldest) + 1'b1);
+
+  a_tag_queue: assert property (@(posedge clk) disable iff (!rst_n)
+    (tag_count != 4'd0 || !last_arrival) && (tag_count != 4'(TAG_QUEUE) || !handoff_valid));
+
+  // Head-patch bound: a step that left the tile while its patch was the
+  // head reaches the output register within 8 clocks of leaving the tile,
+  // provided rec_ready stayed high.
+  logic [7:0][1:0]                 bound_valid;
+  logic [7:0][1:0][TAG_WIDTH-1:0]  bound_tag;
+  logic [7:0][1:0][STEP_WIDTH-1:0] bound_index;
+  logic [7:0][1:0]                 bound_generation;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bound_valid <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        bound_valid[0][k] <= tile_step_valid[k] && check_ready
+                          && tile_step_data[k*W + STEP_TAG_LSB +: TAG_WIDTH] == head_tag;
+        for (int d = 1; d < 8; d++) begin
+          bound_valid[d][k] <= bound_valid[d-1][k] && check_ready;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      bound_tag[0][k]        <= tile_step_data[k*W + STEP_TAG_LSB +: TAG_WIDTH];
+      bound_index[0][k]      <= tile_step_data[k*W + STEP_INDEX_LSB +: STEP_WIDTH];
+      bound_generation[0][k] <= check_generation[tile_step_data[k*W + STEP_TAG_LSB +: 3]];
+      for (int d = 1; d < 8; d++) begin
+        bound_tag[d][k]        <= bound_tag[d-1][k];
+        bound_index[d][k]      <= bound_index[d-1][k];
+        bound_generation[d][k] <= bound_generation[d-1][k];
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_bound
+    a_head_bound: assert property (@(posedge clk) disable iff (!rst_n)
+      bound_valid[7][k]
+      |-> check_delivered[bound_tag[7][k][2:0]] > bound_index[7][k]
+       || check_generation[bound_tag[7][k][2:0]] != bound_generation[7][k]);
+  end
+
+  // Credit loop: a step granted in the clock after it reaches the slice has
+  // its credit at the tile's port within 5 clocks of leaving the tile.
+  logic [15:0]      arrived_total;
+  logic [15:0]      credited_total;
+  logic [3:0][1:0]  credit_valid;
+  logic [3:0][15:0] credit_due;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrived_total  <= '0;
+      credited_total <= '0;
+      credit_valid   <= '0;
+    end else begin
+      arrived_total  <= arrived_total + 16'(input_count);
+      credited_total <= credited_total + 16'(step_credit);
+      credit_valid[0][0] <= input_valid[0] && fifo_empty && from_input != 2'd0;
+      credit_valid[0][1] <= input_valid[1] && fifo_empty && from_input == 2'd2;
+      for (int d = 1; d < 4; d++) begin
+        credit_valid[d] <= credit_valid[d-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    credit_due[0] <= arrived_total + 16'(from_input);
+    for (int d = 1; d < 4; d++) begin
+      credit_due[d] <= credit_due[d-1];
+    end
+  end
+
+  logic [15:0] credit_margin;
+
+  assign credit_margin = credited_total - credit_due[3];
+
+  a_credit_loop: assert property (@(posedge clk) disable iff (!rst_n)
+    (|credit_valid[3]) |-> !credit_margin[15]);
+
+endmodule
