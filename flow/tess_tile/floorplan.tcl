@@ -71,6 +71,11 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 
+# Signals route on M2 to the flow's top layer, M6
+set top_layer [$tech findLayer $::env(TILE_TOP_LAYER)]
+$block setMinRoutingLayer [[$tech findLayer M2] getRoutingLevel]
+$block setMaxRoutingLayer [$top_layer getRoutingLevel]
+
 # ----------------------------------------------------------------------------
 # Notch keep-out
 # ----------------------------------------------------------------------------

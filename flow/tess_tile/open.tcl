@@ -53,7 +53,7 @@ proc tile_check_supplies {} {
   if {$open} { error "$open supply pins have no net" }
 }
 
-# The same for an endpoint without a constraint, and other setup faults.
+# check_setup returns 1 when it finds nothing.
 proc tile_check_setup {} {
-  if {[check_setup -verbose]} { error "check_setup found unconstrained or unclocked paths" }
+  if {![check_setup -verbose]} { error "check_setup found unconstrained or unclocked paths" }
 }

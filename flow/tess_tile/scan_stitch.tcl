@@ -5,6 +5,7 @@
 
 source $::env(TILE_DIR)/open.tcl
 source $::env(COMMON_DIR)/scan_stitch.tcl
+source $::env(COMMON_DIR)/fanout_tree.tcl
 tile_open $::env(TILE_DB)/5_global_place.odb
 
 set chains 4
@@ -23,5 +24,11 @@ for {set c 0} {$c < $chains} {incr c} {
 }
 close $report
 puts [exec cat $::env(TILE_REPORTS)/scan_chains.rpt]
+
+# scan_en reaches every flop and clock gate, and is timed at half the period
+# in the functional mode, so it gets a placed tree instead of the chain of
+# buffers that placement left on it.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+puts "scan_en tree: [fanout_tree -net scan_en] buffers"
 
 tile_save 6_scan_stitch

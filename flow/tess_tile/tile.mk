@@ -33,6 +33,7 @@ export TILE_FAST_LIBS := $(call tile_libs,FF)
 export TILE_RC_TCL    := $(ASAP7_DIR)/setRC.tcl
 export TILE_FUNC_SDC  := $(abspath constraints/tess_tile_func.sdc)
 export TILE_SHIFT_SDC := $(abspath constraints/tess_tile_shift.sdc)
+export TILE_TOP_LAYER := M6
 export TILE_DIR COMMON_DIR TILE_DB TILE_REPORTS TILE_VIEWS TILE_RESULTS
 
 # ----------------------------------------------------------------------------
@@ -71,14 +72,15 @@ $(TILE_DB)/4_grid.odb: $(TILE_DB)/3_scan_swap.odb $(TILE_DIR)/grid.tcl
 $(TILE_DB)/5_global_place.odb: $(TILE_DB)/4_grid.odb $(TILE_DIR)/global_place.tcl
 	$(TILE_OPENROAD) $(TILE_DIR)/global_place.tcl 2>&1 | tee $(TILE_LOGS)/5_global_place.log; test $${PIPESTATUS[0]} -eq 0
 
-$(TILE_DB)/6_scan_stitch.odb: $(TILE_DB)/5_global_place.odb $(TILE_DIR)/scan_stitch.tcl $(COMMON_DIR)/scan_stitch.tcl
+$(TILE_DB)/6_scan_stitch.odb: $(TILE_DB)/5_global_place.odb $(TILE_DIR)/scan_stitch.tcl $(COMMON_DIR)/scan_stitch.tcl $(COMMON_DIR)/fanout_tree.tcl
 	$(TILE_OPENROAD) $(TILE_DIR)/scan_stitch.tcl 2>&1 | tee $(TILE_LOGS)/6_scan_stitch.log; test $${PIPESTATUS[0]} -eq 0
 
 $(TILE_DB)/7_place.odb: $(TILE_DB)/6_scan_stitch.odb $(TILE_DIR)/detail_place.tcl
 	$(TILE_OPENROAD) $(TILE_DIR)/detail_place.tcl 2>&1 | tee $(TILE_LOGS)/7_place.log; test $${PIPESTATUS[0]} -eq 0
 
 $(TILE_VIEWS)/tess_tile.lef: $(TILE_DB)/7_place.odb $(TILE_DIR)/views.tcl
-	$(TILE_OPENROAD) $(TILE_DIR)/views.tcl 2>&1 | tee $(TILE_LOGS)/8_views.log; test $${PIPESTATUS[0]} -eq 0
+	export TILE_VIEW_CORNER=SS; $(TILE_OPENROAD) $(TILE_DIR)/views.tcl 2>&1 | tee $(TILE_LOGS)/8_views_ss.log; test $${PIPESTATUS[0]} -eq 0
+	export TILE_VIEW_CORNER=FF; $(TILE_OPENROAD) $(TILE_DIR)/views.tcl 2>&1 | tee $(TILE_LOGS)/8_views_ff.log; test $${PIPESTATUS[0]} -eq 0
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -96,3 +98,4 @@ tile-views:        $(TILE_VIEWS)/tess_tile.lef
 
 tile-check: $(TILE_DB)/7_place.odb
 	$(TILE_OPENROAD) $(TILE_DIR)/check_floorplan.tcl 2>&1 | tee $(TILE_LOGS)/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
