@@ -39,7 +39,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 30,
+    "seconds": 20,
     "plusargs": [
       "+test=quad4_stream",
       "+test=power_virus",

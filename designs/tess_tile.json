@@ -40,7 +40,7 @@
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "instance": "dut.g_tile[0].u_tile",
-    "seconds": 30,
+    "seconds": 20,
     "plusargs": [
       "+test=quad4_stream",
       "+test=power_virus",

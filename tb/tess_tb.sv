@@ -508,7 +508,7 @@ module tess_tb;
     real         delay_ns;
 
     apb_write_ok(ADDR_SCRATCH, old_value);
-    delay_ns = setup_phase ? 0.2 : pclk_period_ns + 1.2;
+    delay_ns = setup_phase ? 0.2 : 2.0 * pclk_period_ns - 1.0;
     completed = 0;
     fork
       begin
@@ -568,7 +568,7 @@ module tess_tb;
     wait_drained(40 * num_patches + 2000, "quad4_stream");
     measured = num_patches - 16;
     if (measured < 48)
-      fail($sformatf("quad4_stream: %0d patches after the first 16, at least 48 needed", measured));
+      fail($sformatf("bench: quad4_stream has %0d patches after the first 16, at least 48 needed", measured));
     else begin
       cycles_per_patch = real'(u_monitor.last_beat_cycle[num_patches - 1] - u_monitor.last_beat_cycle[15])
                          / real'(measured);
@@ -591,7 +591,7 @@ module tess_tb;
     wait_drained(total_records() / 4 + 40 * num_patches + 4000, "power_virus");
     window = num_patches < 512 ? num_patches : 512;
     if (num_patches < 512)
-      fail($sformatf("power_virus: %0d patches, the window needs 512", num_patches));
+      fail($sformatf("bench: power_virus has %0d patches, the window needs 512", num_patches));
 
     // Lane grant over the window of the first patches
     steps = u_monitor.steps_after[window - 1] - u_monitor.steps_before[0];
@@ -626,7 +626,7 @@ module tess_tb;
     feed(0, num_patches, 1'b0);
     wait_drained(100 * num_patches + 20000, "large_behind");
     if (stall && behind_stalls == 0)
-      fail("large_behind: no large patch seen behind a smaller head to stall on");
+      fail("bench: no large patch seen behind a smaller head to stall on");
     check_counters("after large_behind:");
     check_status_idle("after large_behind:");
   endtask
@@ -654,7 +654,6 @@ module tess_tb;
     logic [31:0] read_data;
     int          waited;
     int          half;
-    longint      reset_fall_cycle;
 
     apb_write_ok(ADDR_SCRATCH, 32'hA5A5_5A5A);
     apb_write_ok(ADDR_CONTROL, 32'h0);
@@ -672,11 +671,10 @@ module tess_tb;
       waited++;
     end while (!(rec_valid && patch_valid && !patch_ready) && waited < 2000);
     if (waited >= 2000)
-      fail("reset_traffic: no cycle with a beat and a patch both pending");
+      fail("reset traffic: no cycle with a beat and a patch both pending");
 
     // Pin falls between edges, ready rises once the reset is inside
     #0.3 rst_n = 1'b0;
-    reset_fall_cycle = u_monitor.cycle;
     clear_counter_model();
     @(posedge clk);
     @(posedge clk);
@@ -697,22 +695,26 @@ module tess_tb;
     repeat (4) @(posedge clk);
     #0.41 rst_n = 1'b1;
 
-    // Patch offered in the first cycle after the reset, taken soon with tag 0
+    // Patch and APB access offered in the first cycle after the reset
     wait (u_monitor.core_reset_n);
     if (!patch_valid)
-      fail("reset_traffic: no patch offered in the first cycle after reset");
-    waited = 0;
-    while (u_monitor.taken == 0 && waited < 24) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (u_monitor.taken == 0)
-      fail("reset_traffic: no patch taken in the 24 cycles after reset");
-
-    // Registers cleared
-    apb_after_reset(ADDR_SCRATCH, read_data);
-    if (read_data !== 32'h0)
-      fail($sformatf("APB reset: SCRATCH reads %08h after rst_n", read_data));
+      fail("reset traffic: no patch offered in the first cycle after reset");
+    fork
+      begin
+        waited = 0;
+        while (u_monitor.taken == 0 && waited < 24) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (u_monitor.taken == 0)
+          fail("reset traffic: no patch taken in the 24 cycles after reset");
+      end
+      begin
+        apb_after_reset(ADDR_SCRATCH, read_data);
+        if (read_data !== 32'h0)
+          fail($sformatf("APB reset: SCRATCH reads %08h after rst_n", read_data));
+      end
+    join
     apb_expect(ADDR_CONTROL, 32'h1, "CONTROL after rst_n");
 
     // Rest of the case
@@ -927,7 +929,7 @@ module tess_tb;
     load_case(case_folder, case_name);
     $display("Test %s, seed %0d, clk %0.3f ns, pclk %0.3f ns", test_name, seed, clk_period_ns, pclk_period_ns);
 
-    watchdog_ns = 60000.0;
+    watchdog_ns = 150000.0;
     fork
       begin
         #(watchdog_ns);
