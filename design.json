@@ -56,7 +56,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/tess_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": ["fakeregfile_128x64", "tess_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/tess/config.mk", "sdc": ["constraints/tess_func.sdc"]},
   "goal": {"figure": "bench_cycles_per_patch", "claimed": null},
