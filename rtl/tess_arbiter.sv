@@ -30,11 +30,32 @@ module tess_arbiter
   logic [N-1:0][N-1:0] same_left;
   logic [NUM_LANES-1:0][N-1:0] rotation;
 
+  logic [N-1:0][N-1:0] more_pair;
+  logic [N-1:0][N-1:0] same_pair;
+
+  // One comparator a pair, the mirror entries are derived
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) begin
+      for (int j = i + 1; j < N; j++) begin
+        more_pair[i][j] <= request_left[i] > request_left[j];
+        same_pair[i][j] <= request_left[i] == request_left[j];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
       for (int j = 0; j < N; j++) begin
-        more_left[i][j] <= request_left[i] > request_left[j];
-        same_left[i][j] <= request_left[i] == request_left[j];
+        if (i < j) begin
+          more_left[i][j] = more_pair[i][j];
+          same_left[i][j] = same_pair[i][j];
+        end else if (i > j) begin
+          more_left[i][j] = !more_pair[j][i] && !same_pair[j][i];
+          same_left[i][j] = same_pair[j][i];
+        end else begin
+          more_left[i][j] = 1'b0;
+          same_left[i][j] = 1'b1;
+        end
       end
     end
   end

@@ -166,6 +166,6 @@ module tess_distributor
 
   // Assertions
   a_ready_implies_room: assert property (@(posedge clk) disable iff (!rst_n)
-    patch_ready |-> (!patch_full || patch_move));
+    !patch_ready || !patch_full || patch_move);
 
 endmodule

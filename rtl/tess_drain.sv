@@ -423,16 +423,16 @@ module tess_drain
   // --------------------------------------------------------------------------
 
   a_buffer_room: assert property (@(posedge clk) disable iff (!rst_n)
-    meta_valid |-> buffer_count != 2'(BUFFER_DEPTH) || buffer_pop);
+    !meta_valid || buffer_count != 2'(BUFFER_DEPTH) || buffer_pop);
 
   a_pending_bound: assert property (@(posedge clk) disable iff (!rst_n)
     pending <= 3'(BEATS_AHEAD));
 
   a_written_order: assert property (@(posedge clk) disable iff (!rst_n)
-    head_live |-> sent <= head_written);
+    !head_live || sent <= head_written);
 
   a_beat_kept: assert property (@(posedge clk) disable iff (!rst_n)
-    rec_valid |-> rec_keep != '0);
+    !rec_valid || rec_keep != '0);
 
   logic                                 stalled;
   logic [NUM_BANKS*RECORD_WIDTH-1:0]    stalled_data;
@@ -447,8 +447,9 @@ module tess_drain
   end
 
   a_beat_holds: assert property (@(posedge clk) disable iff (!rst_n)
-    stalled |-> rec_valid && rec_data == stalled_data && rec_keep == stalled_keep
-                && rec_last == stalled_last);
+    !stalled
+    || (rec_valid && rec_data == stalled_data && rec_keep == stalled_keep
+        && rec_last == stalled_last));
 
   // Steps of each slot that have reached the output register
   always_ff @(posedge clk) begin

@@ -78,45 +78,33 @@ module tess_slice
   endfunction
 
   // --------------------------------------------------------------------------
-  // Partner registers
-  // --------------------------------------------------------------------------
-
-  logic [1:0]   input_valid;
-  logic [W-1:0] input_step [2];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      input_valid <= '0;
-      tile_free   <= 1'b0;
-    end else begin
-      input_valid <= tile_step_valid;
-      tile_free   <= tile_in_ready;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    input_step[0] <= tile_step_data[W-1:0];
-    input_step[1] <= tile_step_data[2*W-1:W];
-  end
-
-  // --------------------------------------------------------------------------
   // Step FIFO, even and odd banks
   // --------------------------------------------------------------------------
 
-  // Entry e sits in bank e % 2 at row e / 2, so the oldest two steps always
-  // come from different banks and each bank needs one read port.
+  // The FIFO entries are the partner registers of the tile's step outputs,
+  // so a step sits in an entry one clock after it leaves the tile. Entry e
+  // is bank e % 2, row e / 2, so the oldest two steps always come from
+  // different banks and each bank needs one read port.
   logic [W-1:0] even_bank [BANK_DEPTH];
   logic [W-1:0] odd_bank  [BANK_DEPTH];
   logic [3:0]   read_pointer;
   logic [3:0]   write_pointer;
   logic [3:0]   fifo_count;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_free <= 1'b0;
+    end else begin
+      tile_free <= tile_in_ready;
+    end
+  end
+
   logic [2:0]   even_row;
   logic [2:0]   odd_row;
   logic [W-1:0] even_word;
   logic [W-1:0] odd_word;
-  logic [W-1:0] fifo_first;
-  logic [W-1:0] fifo_second;
+  logic [W-1:0] oldest;
+  logic [W-1:0] second;
 
   assign odd_row   = read_pointer[3:1];
   assign even_row  = !read_pointer[0] ? read_pointer[3:1]
@@ -125,32 +113,19 @@ module tess_slice
   assign even_word = even_bank[even_row];
   assign odd_word  = odd_bank[odd_row];
 
-  assign fifo_first  = read_pointer[0] ? odd_word : even_word;
-  assign fifo_second = read_pointer[0] ? even_word : odd_word;
+  assign oldest = read_pointer[0] ? odd_word : even_word;
+  assign second = read_pointer[0] ? even_word : odd_word;
 
   // --------------------------------------------------------------------------
-  // Oldest two steps and lane requests
+  // Lane requests
   // --------------------------------------------------------------------------
 
-  logic         fifo_empty;
-  logic         fifo_single;
-  logic [W-1:0] oldest;
-  logic [W-1:0] second;
-  logic         oldest_valid;
-  logic         second_valid;
-  logic         second_same;
+  logic oldest_valid;
+  logic second_valid;
+  logic second_same;
 
-  assign fifo_empty  = fifo_count == 4'd0;
-  assign fifo_single = fifo_count == 4'd1;
-
-  assign oldest       = fifo_empty ? input_step[0] : fifo_first;
-  assign oldest_valid = !fifo_empty || input_valid[0];
-  assign second       = !(fifo_empty || fifo_single) ? fifo_second
-                      : fifo_single ? input_step[0]
-                      : input_step[1];
-  assign second_valid = !(fifo_empty || fifo_single)
-                      || (fifo_single && input_valid[0])
-                      || (fifo_empty && input_valid[1]);
+  assign oldest_valid = fifo_count != 4'd0;
+  assign second_valid = fifo_count > 4'd1;
   assign second_same  = step_tag(second) == step_tag(oldest);
 
   assign request_first  = oldest_valid && row_open(oldest, head_tag, head_row_limit);
@@ -178,31 +153,19 @@ module tess_slice
   // --------------------------------------------------------------------------
 
   logic [1:0]   granted;
-  logic [1:0]   input_count;
-  logic [1:0]   from_fifo;
-  logic [1:0]   from_input;
   logic [1:0]   push_count;
-  logic [3:0]   fifo_count_next;
-  logic [W-1:0] push_first;
-  logic [W-1:0] push_second;
+  logic [3:0]   waiting;
   logic [W-1:0] even_write_data;
   logic [W-1:0] odd_write_data;
   logic [3:0]   write_second;
   logic [FIFO_DEPTH-1:0] entry_write;
 
-  assign granted     = 2'(grant_first) + 2'(grant_second);
-  assign input_count = 2'(input_valid[0]) + 2'(input_valid[1]);
-  assign from_fifo   = (fifo_count >= 4'(granted)) ? granted : fifo_count[1:0];
-  assign from_input  = granted - from_fifo;
-  assign push_count  = input_count - from_input;
+  assign granted    = 2'(grant_first) + 2'(grant_second);
+  assign push_count = 2'(tile_step_valid[0]) + 2'(tile_step_valid[1]);
+  assign waiting    = fifo_count - 4'(granted);
 
-  assign fifo_count_next = fifo_count - 4'(from_fifo) + 4'(push_count);
-
-  assign push_first  = (from_input == 2'd0) ? input_step[0] : input_step[1];
-  assign push_second = input_step[1];
-
-  assign even_write_data = write_pointer[0] ? push_second : push_first;
-  assign odd_write_data  = write_pointer[0] ? push_first : push_second;
+  assign even_write_data = write_pointer[0] ? tile_step_data[2*W-1:W] : tile_step_data[W-1:0];
+  assign odd_write_data  = write_pointer[0] ? tile_step_data[W-1:0] : tile_step_data[2*W-1:W];
 
   assign write_second = (write_pointer == 4'(FIFO_DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
 
@@ -258,9 +221,9 @@ module tess_slice
       fifo_count    <= '0;
       step_credit   <= '0;
     end else begin
-      read_pointer  <= advance(read_pointer, from_fifo);
+      read_pointer  <= advance(read_pointer, granted);
       write_pointer <= advance(write_pointer, push_count);
-      fifo_count    <= fifo_count_next;
+      fifo_count    <= waiting + 4'(push_count);
       step_credit   <= granted;
     end
   end
@@ -276,9 +239,18 @@ module tess_slice
   logic                 current_valid;
   logic [TAG_WIDTH-1:0] current_tag;
 
-  assign last_arrival     = (input_valid[0] && input_step[0][STEP_LAST_BIT])
-                         || (input_valid[1] && input_step[1][STEP_LAST_BIT]);
-  assign last_arrival_tag = step_tag(input_step[0]);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_arrival <= 1'b0;
+    end else begin
+      last_arrival <= (tile_step_valid[0] && tile_step_data[STEP_LAST_BIT])
+                   || (tile_step_valid[1] && tile_step_data[W + STEP_LAST_BIT]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_arrival_tag <= tile_step_data[STEP_TAG_LSB +: TAG_WIDTH];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -321,7 +293,7 @@ module tess_slice
   assign current_head = current_valid && current_tag == head_tag;
   assign pacing       = current_valid && !current_head && first_open_valid
                      && current_tag == first_open_tag && slot_near[current_tag[2:0]];
-  assign backlog      = fifo_count_next != 4'd0 || drain_backlog
+  assign backlog      = waiting != 4'd0 || drain_backlog
                      || (step_hold && !head_caught_up);
 
   always_ff @(posedge clk) begin
@@ -337,19 +309,20 @@ module tess_slice
   // --------------------------------------------------------------------------
 
   a_pair_order: assert property (@(posedge clk) disable iff (!rst_n)
-    input_valid[1] |-> input_valid[0]);
+    !tile_step_valid[1] || tile_step_valid[0]);
 
   a_pair_one_patch: assert property (@(posedge clk) disable iff (!rst_n)
-    input_valid[1] |-> step_tag(input_step[1]) == step_tag(input_step[0]));
+    !tile_step_valid[1]
+    || tile_step_data[W + STEP_TAG_LSB +: TAG_WIDTH] == tile_step_data[STEP_TAG_LSB +: TAG_WIDTH]);
 
   a_fifo_bound: assert property (@(posedge clk) disable iff (!rst_n)
-    fifo_count_next <= 4'(FIFO_DEPTH));
+    waiting + 4'(push_count) <= 4'(FIFO_DEPTH));
 
   a_grant_order: assert property (@(posedge clk) disable iff (!rst_n)
     (!grant_second || (grant_first && request_second)) && (!grant_first || request_first));
 
   a_steps_in_order: assert property (@(posedge clk) disable iff (!rst_n)
-    request_second |-> step_index(second) == step_index(oldest) + 1'b1);
+    !request_second || step_index(second) == step_index(oldest) + 1'b1);
 
   a_tag_queue: assert property (@(posedge clk) disable iff (!rst_n)
     (tag_count != 4'd0 || !last_arrival) && (tag_count != 4'(TAG_QUEUE) || !handoff_valid));
@@ -391,28 +364,31 @@ module tess_slice
 
   for (genvar k = 0; k < 2; k++) begin : g_bound
     a_head_bound: assert property (@(posedge clk) disable iff (!rst_n)
-      bound_valid[7][k]
-      |-> check_delivered[bound_tag[7][k][2:0]] > bound_index[7][k]
-       || check_generation[bound_tag[7][k][2:0]] != bound_generation[7][k]);
+      !bound_valid[7][k]
+      || check_delivered[bound_tag[7][k][2:0]] > bound_index[7][k]
+      || check_generation[bound_tag[7][k][2:0]] != bound_generation[7][k]);
   end
 
-  // Credit loop: a step granted in the clock after it reaches the slice has
+  // Credit loop: a step granted in the clock after it enters the FIFO has
   // its credit at the tile's port within 5 clocks of leaving the tile.
   logic [15:0]      arrived_total;
   logic [15:0]      credited_total;
-  logic [3:0][1:0]  credit_valid;
+  logic [1:0]       arrived_last;
+  logic [3:0]       credit_valid;
   logic [3:0][15:0] credit_due;
+  logic [15:0]      credit_margin;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrived_total  <= '0;
       credited_total <= '0;
+      arrived_last   <= '0;
       credit_valid   <= '0;
     end else begin
-      arrived_total  <= arrived_total + 16'(input_count);
-      credited_total <= credited_total + 16'(step_credit);
-      credit_valid[0][0] <= input_valid[0] && fifo_empty && from_input != 2'd0;
-      credit_valid[0][1] <= input_valid[1] && fifo_empty && from_input == 2'd2;
+      arrived_total   <= arrived_total + 16'(push_count);
+      credited_total  <= credited_total + 16'(step_credit);
+      arrived_last    <= push_count;
+      credit_valid[0] <= fifo_count == 4'(arrived_last) && granted != 2'd0;
       for (int d = 1; d < 4; d++) begin
         credit_valid[d] <= credit_valid[d-1];
       end
@@ -420,17 +396,15 @@ module tess_slice
   end
 
   always_ff @(posedge clk) begin
-    credit_due[0] <= arrived_total + 16'(from_input);
+    credit_due[0] <= arrived_total - 16'(arrived_last) + 16'(granted);
     for (int d = 1; d < 4; d++) begin
       credit_due[d] <= credit_due[d-1];
     end
   end
 
-  logic [15:0] credit_margin;
-
   assign credit_margin = credited_total - credit_due[3];
 
   a_credit_loop: assert property (@(posedge clk) disable iff (!rst_n)
-    (|credit_valid[3]) |-> !credit_margin[15]);
+    !credit_valid[3] || !credit_margin[15]);
 
 endmodule

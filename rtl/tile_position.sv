@@ -61,7 +61,7 @@ module tile_position (
   end
 
   // --------------------------------------------------------------------------
-  // Multiply
+  // Multiply and round
   // --------------------------------------------------------------------------
 
   logic        product_lower;
@@ -76,17 +76,17 @@ module tile_position (
     end else begin
       product_lower  <= select_lower;
       product_middle <= select_middle;
-      product        <= 26'(select_distance * select_reciprocal);
+      product        <= 26'(select_distance * select_reciprocal) + 26'd16;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Round and mirror
+  // Mirror
   // --------------------------------------------------------------------------
 
   logic [20:0] rounded;
 
-  assign rounded = 21'((product + 26'd16) >> 5);
+  assign rounded = product[25:5];
 
   always_ff @(posedge stage_clk) begin
     if (reset) begin

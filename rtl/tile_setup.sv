@@ -38,27 +38,30 @@ module tile_setup
 
   // T[m] = round(2^20 / m) and the drop to the next entry. Entry 64 has no
   // drop because its fraction is always zero.
-  function automatic logic [64:1][20:0] reciprocal_table();
+  function automatic logic [20:0] reciprocal_of(input logic [6:0] entry);
+    reciprocal_of = '0;
     for (int m = 1; m <= 64; m++) begin
-      reciprocal_table[m] = 21'(((1 << 21) + m) / (2 * m));
+      if (entry == 7'(m)) begin
+        reciprocal_of = 21'(((1 << 21) + m) / (2 * m));
+      end
     end
   endfunction
 
-  function automatic logic [64:1][17:0] drop_table();
+  function automatic logic [17:0] drop_of(input logic [6:0] entry);
+    drop_of = '0;
     for (int m = 1; m < 64; m++) begin
-      drop_table[m] = 18'(((1 << 21) + m) / (2 * m) - ((1 << 21) + m + 1) / (2 * m + 2));
+      if (entry == 7'(m)) begin
+        drop_of = 18'(((1 << 21) + m) / (2 * m) - ((1 << 21) + m + 1) / (2 * m + 2));
+      end
     end
-    drop_table[64] = '0;
   endfunction
-
-  localparam logic [64:1][20:0] RECIPROCAL = reciprocal_table();
-  localparam logic [64:1][17:0] DROP       = drop_table();
 
   localparam logic [3:0] FIRST_ISSUE = 4'd1;
   localparam logic [3:0] LAST_ISSUE  = 4'd6;
-  localparam logic [3:0] RING_FIRST  = 4'd10;
-  localparam logic [3:0] RING_SECOND = 4'd11;
-  localparam logic [3:0] RING_THIRD  = 4'd12;
+  localparam logic [3:0] RING_FIRST  = 4'd11;
+  localparam logic [3:0] RING_SECOND = 4'd12;
+  localparam logic [3:0] RING_THIRD  = 4'd13;
+  localparam logic [3:0] RING_FOURTH = 4'd14;
 
   // --------------------------------------------------------------------------
   // Input register
@@ -112,8 +115,8 @@ module tile_setup
   // Sequencer
   // --------------------------------------------------------------------------
 
-  // Factors are issued in phases 1 to 6, their results land in phases 4 to 9
-  // and the ring sizes follow in phases 10 to 12.
+  // Factors are issued in phases 1 to 6, their results land in phases 5 to
+  // 10 and the ring sizes follow in phases 11 to 14.
   assign start = input_held & (phase == 4'd0) & (~result_valid | result_take);
 
   always_ff @(posedge clk) begin
@@ -121,7 +124,7 @@ module tile_setup
       phase <= '0;
     end else if (start) begin
       phase <= FIRST_ISSUE;
-    end else if (phase == RING_THIRD) begin
+    end else if (phase == RING_FOURTH) begin
       phase <= '0;
     end else if (phase != 4'd0) begin
       phase <= phase + 4'd1;
@@ -129,35 +132,53 @@ module tile_setup
   end
 
   // --------------------------------------------------------------------------
+  // Factor pipeline: select
+  // --------------------------------------------------------------------------
+
+  logic        issue;
+  logic [2:0]  issue_index;
+  logic        raw_valid;
+  logic [2:0]  raw_index;
+  logic [15:0] raw_factor;
+  logic        raw_spacing;
+
+  assign issue       = (phase >= FIRST_ISSUE) & (phase <= LAST_ISSUE);
+  assign issue_index = 3'(phase - FIRST_ISSUE);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      raw_valid   <= 1'b0;
+      raw_index   <= '0;
+      raw_factor  <= '0;
+      raw_spacing <= 1'b0;
+    end else begin
+      raw_valid   <= issue;
+      raw_index   <= issue_index;
+      raw_factor  <= patch_word[16*issue_index +: 16];
+      raw_spacing <= patch_word[PATCH_SPACING];
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Factor pipeline: clamp and count
   // --------------------------------------------------------------------------
 
-  logic        spacing;
-  logic        issue;
-  logic [2:0]  issue_index;
-  logic [15:0] factor;
-  logic        factor_inner;
+  // An inner count of integer spacing rounded up to even is the count of
+  // fractional-even spacing, 2 ceil(F / 512).
   logic [14:0] clamped;
   logic [6:0]  whole;
   logic [7:0]  fraction;
   logic [6:0]  integer_count;
   logic [6:0]  even_count;
   logic [6:0]  count;
-  logic [6:0]  rounded_count;
-
-  assign spacing      = patch_word[PATCH_SPACING];
-  assign issue        = (phase >= FIRST_ISSUE) & (phase <= LAST_ISSUE);
-  assign issue_index  = 3'(phase - FIRST_ISSUE);
-  assign factor       = patch_word[16*issue_index +: 16];
-  assign factor_inner = issue_index[2];
 
   always_comb begin
-    if (factor < (spacing ? 16'd512 : 16'd256)) begin
-      clamped = spacing ? 15'd512 : 15'd256;
-    end else if (factor > 16'd16384) begin
+    if (raw_factor < (raw_spacing ? 16'd512 : 16'd256)) begin
+      clamped = raw_spacing ? 15'd512 : 15'd256;
+    end else if (raw_factor > 16'd16384) begin
       clamped = 15'd16384;
     end else begin
-      clamped = factor[14:0];
+      clamped = raw_factor[14:0];
     end
   end
 
@@ -165,8 +186,7 @@ module tile_setup
   assign fraction      = clamped[7:0];
   assign integer_count = whole + 7'(fraction != 8'd0);
   assign even_count    = {clamped[14:9] + 6'(clamped[8:0] != 9'd0), 1'b0};
-  assign count         = spacing ? even_count : integer_count;
-  assign rounded_count = count + 7'(factor_inner & count[0]);
+  assign count         = (raw_spacing | raw_index[2]) ? even_count : integer_count;
 
   logic       first_valid;
   logic [2:0] first_index;
@@ -182,11 +202,11 @@ module tile_setup
       first_entry    <= '0;
       first_fraction <= '0;
     end else begin
-      first_valid    <= issue;
-      first_index    <= issue_index;
-      first_count    <= rounded_count;
-      first_entry    <= spacing ? whole : rounded_count;
-      first_fraction <= spacing ? fraction : 8'd0;
+      first_valid    <= raw_valid;
+      first_index    <= raw_index;
+      first_count    <= count;
+      first_entry    <= raw_spacing ? whole : count;
+      first_fraction <= raw_spacing ? fraction : 8'd0;
     end
   end
 
@@ -213,14 +233,14 @@ module tile_setup
       second_valid      <= first_valid;
       second_index      <= first_index;
       second_count      <= first_count;
-      second_reciprocal <= RECIPROCAL[first_entry];
-      second_drop       <= DROP[first_entry];
+      second_reciprocal <= reciprocal_of(first_entry);
+      second_drop       <= drop_of(first_entry);
       second_fraction   <= first_fraction;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Factor pipeline: interpolation multiply
+  // Factor pipeline: interpolation multiply and rounding
   // --------------------------------------------------------------------------
 
   logic        third_valid;
@@ -241,7 +261,7 @@ module tile_setup
       third_index      <= second_index;
       third_count      <= second_count;
       third_reciprocal <= second_reciprocal;
-      third_product    <= 26'(second_drop * second_fraction);
+      third_product    <= 26'(second_drop * second_fraction) + 26'd128;
     end
   end
 
@@ -251,7 +271,7 @@ module tile_setup
 
   logic [20:0] interpolated;
 
-  assign interpolated = third_reciprocal - 21'((third_product + 26'd128) >> 8);
+  assign interpolated = third_reciprocal - 21'(third_product[25:8]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -291,8 +311,6 @@ module tile_setup
   logic [6:0]  u_count;
   logic [6:0]  v_count;
   logic        innermost;
-  logic [13:0] quad_total;
-  logic [13:0] triangle_total;
 
   assign u_count   = inner_count[0];
   assign v_count   = result_domain ? inner_count[0] : inner_count[1];
@@ -334,20 +352,35 @@ module tile_setup
   end
 
   // A quad adds 2 (nu + nv) (rl - 1) - 4 rl (rl - 1) on its closed inner rings
-  // and nu + nv - 4 rl + 1 on the innermost one.
-  assign quad_total = 14'(outer_size) + {1'b0, side_product, 1'b0} - {2'b0, ring_product, 2'b0}
-                    + 14'(inner_sum) - {6'b0, last_ring, 2'b0} + 14'd1;
-  assign triangle_total = 14'(outer_size) + 14'(3 * ring_product) + 14'd1;
+  // and nu + nv - 4 rl + 1 on the innermost one. A triangle adds 3 rl (rl - 1)
+  // and its centre point.
+  logic [13:0] total_plus;
+  logic [13:0] total_minus;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      total_plus  <= '0;
+      total_minus <= '0;
+    end else if (phase == RING_THIRD) begin
+      if (result_domain) begin
+        total_plus  <= 14'(outer_size) + 14'({ring_product, 1'b0}) + 14'(ring_product) + 14'd1;
+        total_minus <= '0;
+      end else begin
+        total_plus  <= 14'(outer_size) + 14'({side_product, 1'b0}) + 14'(inner_sum) + 14'd1;
+        total_minus <= 14'({ring_product, 2'b00}) + 14'({last_ring, 2'b00});
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       point_total  <= '0;
       result_valid <= 1'b0;
     end else begin
-      if (phase == RING_THIRD) begin
-        point_total <= result_domain ? triangle_total[12:0] : quad_total[12:0];
+      if (phase == RING_FOURTH) begin
+        point_total <= 13'(total_plus - total_minus);
       end
-      if (phase == RING_THIRD) begin
+      if (phase == RING_FOURTH) begin
         result_valid <= 1'b1;
       end else if (result_take) begin
         result_valid <= 1'b0;

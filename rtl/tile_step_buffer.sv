@@ -51,11 +51,15 @@ module tile_step_buffer
   logic [2:0]              fill;
   logic [DEPTH-1:0][W-1:0] entry;
   logic [1:0]              written;
+  logic [1:0]              sent;
 
   // The stitcher may hand over two steps whenever two entries are free, so
-  // the pipeline runs only while that holds.
-  assign advance = (fill <= 3'(DEPTH - 2));
-  assign written = advance ? 2'(steps_valid[0]) + 2'(steps_valid[1]) : 2'd0;
+  // the pipeline runs only while that holds. Advance is registered because
+  // it enables every pipeline stage.
+  logic [2:0] fill_next;
+
+  assign written   = advance ? 2'(steps_valid[0]) + 2'(steps_valid[1]) : 2'd0;
+  assign fill_next = fill + 3'(written) - 3'(sent);
 
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
     logic         first_hit;
@@ -93,7 +97,6 @@ module tile_step_buffer
   logic [3:0]   credits;
   logic         send_one;
   logic         send_two;
-  logic [1:0]   sent;
 
   assign head = entry[read_pointer];
   assign next = entry[read_pointer + 2'd1];
@@ -109,11 +112,13 @@ module tile_step_buffer
       write_pointer <= '0;
       read_pointer  <= '0;
       fill          <= '0;
+      advance       <= 1'b0;
       credits       <= CREDITS;
     end else begin
       write_pointer <= write_pointer + written;
       read_pointer  <= read_pointer + sent;
-      fill          <= fill + 3'(written) - 3'(sent);
+      fill          <= fill_next;
+      advance       <= (fill_next <= 3'(DEPTH - 2));
       credits       <= credits - 4'(sent) + 4'(credit_return);
     end
   end

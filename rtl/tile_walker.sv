@@ -109,7 +109,10 @@ module tile_walker
   logic [6:0]             j;
   logic [6:0]             rest_i;
   logic [6:0]             rest_j;
-  logic signed [15:0]     balance;
+  logic                   balance_negative;
+  logic signed [15:0]     balance_outer;
+  logic signed [15:0]     balance_inner;
+  logic signed [15:0]     balance_turn;
   logic [5:0]             outer_u;
   logic [5:0]             outer_v;
   logic [5:0]             inner_u;
@@ -125,18 +128,17 @@ module tile_walker
   // --------------------------------------------------------------------------
 
   // balance = (2j + 1) a - (2i + 1) b, so the outer ring advances while it is
-  // not negative. Two decisions are taken in one clock when they advance
-  // different rings of one side. The first triangle of a patch goes alone
-  // because it may name three new points.
+  // not negative. The balances after one outer or one inner advance are kept
+  // in their own registers, so both decisions of a clock come from register
+  // signs. Two decisions are taken in one clock when they advance different
+  // rings of one side. The first triangle of a patch goes alone because it
+  // may name three new points.
   logic                   last_side;
   logic                   inner_line_u;
   logic                   inner_line_v;
   logic                   backward;
   logic                   outer_wrap;
   logic                   inner_wrap;
-  logic signed [15:0]     balance_outer;
-  logic signed [15:0]     balance_inner;
-  logic signed [15:0]     balance_both;
   logic                   outer_first;
   logic                   pair_outer_inner;
   logic                   pair_inner_outer;
@@ -153,11 +155,7 @@ module tile_walker
   assign outer_wrap    = last_side & (rest_i == 7'd1);
   assign inner_wrap    = last_side & ~last_pass & (rest_j == 7'd1);
 
-  assign balance_outer = balance - 16'(2 * length_b);
-  assign balance_inner = balance + 16'(2 * length_a);
-  assign balance_both  = balance + 16'(2 * length_a) - 16'(2 * length_b);
-
-  assign outer_first      = (rest_j == 7'd0) | ((rest_i != 7'd0) & ~balance[15]);
+  assign outer_first      = (rest_j == 7'd0) | ((rest_i != 7'd0) & ~balance_negative);
   assign pair_outer_inner = outer_first & (rest_j != 7'd0) & ((rest_i == 7'd1) | balance_outer[15]);
   assign pair_inner_outer = ~outer_first & (rest_i != 7'd0) & ((rest_j == 7'd1) | ~balance_inner[15]);
   assign pair             = ~first_patch & (pair_outer_inner | pair_inner_outer);
@@ -188,6 +186,53 @@ module tile_walker
   assign pass_u         = inner_u - 6'd2;
   assign pass_v         = inner_v - 6'd2;
   assign pass_innermost = (pass_u == 6'd0) | (pass_v == 6'd0);
+
+  // --------------------------------------------------------------------------
+  // Balances
+  // --------------------------------------------------------------------------
+
+  logic signed [15:0] twice_a;
+  logic signed [15:0] twice_b;
+  logic signed [15:0] outer_then_outer;
+  logic signed [15:0] outer_then_inner;
+  logic signed [15:0] inner_then_outer;
+  logic signed [15:0] inner_then_inner;
+  logic signed [15:0] pair_then_outer;
+  logic signed [15:0] pair_then_inner;
+  logic [6:0]         start_a;
+  logic [6:0]         start_b;
+  logic signed [9:0]  start_balance;
+  logic signed [9:0]  start_outer;
+  logic signed [9:0]  start_inner;
+  logic signed [9:0]  start_turn;
+
+  assign twice_a          = 16'({length_a, 1'b0});
+  assign twice_b          = 16'({length_b, 1'b0});
+  assign outer_then_outer = balance_outer - twice_b;
+  assign outer_then_inner = balance_outer + twice_a;
+  assign inner_then_outer = balance_inner - twice_b;
+  assign inner_then_inner = balance_inner + twice_a;
+  assign pair_then_outer  = balance_outer + balance_turn;
+  assign pair_then_inner  = balance_inner + balance_turn;
+
+  // Side start: a - b, a - 3b, 3a - b and the turn 2a - 2b of a pair
+  always_comb begin
+    if (!walking) begin
+      start_a = setup_edge_count[0];
+      start_b = {1'b0, setup_inner_u_length};
+    end else if (last_side) begin
+      start_a = {1'b0, inner_u};
+      start_b = {1'b0, pass_u};
+    end else begin
+      start_a = next_a;
+      start_b = next_b;
+    end
+  end
+
+  assign start_balance = 10'(start_a) - 10'(start_b);
+  assign start_outer   = 10'(start_a) - 10'(start_b) - 10'({start_b, 1'b0});
+  assign start_inner   = 10'({start_a, 1'b0}) + 10'(start_a) - 10'(start_b);
+  assign start_turn    = 10'({start_a, 1'b0}) - 10'({start_b, 1'b0});
 
   always_comb begin
     if (patch_domain) begin
@@ -227,7 +272,10 @@ module tile_walker
       j           <= '0;
       rest_i      <= '0;
       rest_j      <= '0;
-      balance     <= '0;
+      balance_negative <= 1'b0;
+      balance_outer <= '0;
+      balance_inner <= '0;
+      balance_turn  <= '0;
       outer_u     <= '0;
       outer_v     <= '0;
       inner_u     <= '0;
@@ -251,7 +299,10 @@ module tile_walker
       j           <= '0;
       rest_i      <= setup_edge_count[0];
       rest_j      <= {1'b0, setup_inner_u_length};
-      balance     <= 16'(setup_edge_count[0]) - 16'(setup_inner_u_length);
+      balance_negative <= start_balance[9];
+      balance_outer <= 16'(start_outer);
+      balance_inner <= 16'(start_inner);
+      balance_turn  <= 16'(start_turn);
       outer_u     <= '0;
       outer_v     <= '0;
       inner_u     <= setup_inner_u_length;
@@ -278,7 +329,10 @@ module tile_walker
         j           <= '0;
         rest_i      <= {1'b0, inner_u};
         rest_j      <= {1'b0, pass_u};
-        balance     <= 16'sd2;
+        balance_negative <= start_balance[9];
+        balance_outer <= 16'(start_outer);
+        balance_inner <= 16'(start_inner);
+        balance_turn  <= 16'(start_turn);
         outer_u     <= inner_u;
         outer_v     <= inner_v;
         inner_u     <= pass_u;
@@ -297,13 +351,28 @@ module tile_walker
           j        <= '0;
           rest_i   <= next_a;
           rest_j   <= next_b;
-          balance  <= 16'(next_a) - 16'(next_b);
+          balance_negative <= start_balance[9];
+          balance_outer <= 16'(start_outer);
+          balance_inner <= 16'(start_inner);
+          balance_turn  <= 16'(start_turn);
         end else begin
           i       <= i + 7'(advance_outer);
           j       <= j + 7'(advance_inner);
           rest_i  <= rest_i - 7'(advance_outer);
           rest_j  <= rest_j - 7'(advance_inner);
-          balance <= pair ? balance_both : (outer_first ? balance_outer : balance_inner);
+          if (pair) begin
+            balance_negative <= outer_then_inner[15];
+            balance_outer <= pair_then_outer;
+            balance_inner <= pair_then_inner;
+          end else if (outer_first) begin
+            balance_negative <= balance_outer[15];
+            balance_outer <= outer_then_outer;
+            balance_inner <= outer_then_inner;
+          end else begin
+            balance_negative <= balance_inner[15];
+            balance_outer <= inner_then_outer;
+            balance_inner <= inner_then_inner;
+          end
         end
         // The walk ends a closed ring back on its first point
         if (advance_outer) begin
