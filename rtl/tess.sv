@@ -78,6 +78,7 @@ module tess
   tess_distributor u_distributor (
     .clk          (clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .patch_valid  (patch_valid),
     .patch_ready  (patch_ready),
     .patch_data   (patch_data),

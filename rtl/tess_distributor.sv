@@ -8,6 +8,7 @@ module tess_distributor
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // Patch port
   input  logic                       patch_valid,
@@ -53,6 +54,8 @@ module tess_distributor
   logic [2:0]             slot_next;
   logic [NUM_TILES-1:0]   eligible_next;
   logic                   move_next;
+  logic                   word_clock;
+  logic                   handoff_clock;
 
   // Cull test on the raw factors that the domain uses
   assign culled = (patch_word[15:0] == 16'd0)
@@ -106,10 +109,15 @@ module tess_distributor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (patch_load) begin
-      patch_word <= patch_data;
-    end
+  clock_gate u_word_gate (
+    .clk      (clk),
+    .enable   (patch_load || !rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    patch_word <= patch_data;
   end
 
   // Tag counter and slot use
@@ -148,13 +156,18 @@ module tess_distributor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (patch_move) begin
-      handoff_data  <= patch_word;
-      handoff_tag   <= next_tag;
-      assign_tag    <= next_tag;
-      assign_culled <= culled;
-    end
+  clock_gate u_handoff_gate (
+    .clk      (clk),
+    .enable   (patch_move || !rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(handoff_clock)
+  );
+
+  always_ff @(posedge handoff_clock) begin
+    handoff_data  <= patch_word;
+    handoff_tag   <= next_tag;
+    assign_tag    <= next_tag;
+    assign_culled <= culled;
   end
 
   always_comb begin

@@ -359,13 +359,29 @@ module tess_drain
 
   logic [NUM_BANKS-1:0][SLOT_WIDTH-1:0] head_slots;
   logic [NUM_BANKS-1:0]                 head_keep;
+  logic                                 head_last;
+  logic [TAG_WIDTH-1:0]                 head_patch;
+  logic [STEP_WIDTH-1:0]                head_end;
+  logic                                 output_clock;
   logic [3:0]                           head_points;
   logic [3:0]                           head_triangles;
   logic [3:0]                           output_points;
   logic [3:0]                           output_triangles;
 
-  assign head_slots = buffer_slots[buffer_read];
-  assign head_keep  = buffer_keep[buffer_read];
+  always_comb begin
+    head_slots = '0;
+    head_keep  = '0;
+    head_last  = 1'b0;
+    head_patch = '0;
+    head_end   = '0;
+    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+      head_slots = head_slots | ({(NUM_BANKS*SLOT_WIDTH){buffer_read == 2'(e)}} & buffer_slots[e]);
+      head_keep  = head_keep | ({NUM_BANKS{buffer_read == 2'(e)}} & buffer_keep[e]);
+      head_last  = head_last | (buffer_read == 2'(e) && buffer_last[e]);
+      head_patch = head_patch | ({TAG_WIDTH{buffer_read == 2'(e)}} & buffer_tag[e]);
+      head_end   = head_end | ({STEP_WIDTH{buffer_read == 2'(e)}} & buffer_end[e]);
+    end
+  end
 
   always_comb begin
     head_points    = '0;
@@ -388,19 +404,23 @@ module tess_drain
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (buffer_pop) begin
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        rec_data[b*RECORD_WIDTH +: RECORD_WIDTH] <= head_keep[b]
-          ? {head_slots[b][SLOT_WIDTH-1 -: 2], buffer_tag[buffer_read], 13'd0,
-             head_slots[b][PAYLOAD_WIDTH-1:0]}
-          : '0;
-      end
-      rec_keep         <= head_keep;
-      rec_last         <= buffer_last[buffer_read];
-      output_points    <= head_points;
-      output_triangles <= head_triangles;
+  clock_gate u_output_gate (
+    .clk      (clk),
+    .enable   (buffer_pop || !rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      rec_data[b*RECORD_WIDTH +: RECORD_WIDTH] <= head_keep[b]
+        ? {head_slots[b][SLOT_WIDTH-1 -: 2], head_patch, 13'd0, head_slots[b][PAYLOAD_WIDTH-1:0]}
+        : '0;
     end
+    rec_keep         <= head_keep;
+    rec_last         <= head_last;
+    output_points    <= head_points;
+    output_triangles <= head_triangles;
   end
 
   // Counter events
@@ -458,7 +478,7 @@ module tess_drain
       check_generation <= '0;
     end else begin
       if (buffer_pop) begin
-        check_delivered[buffer_tag[buffer_read][2:0]] <= buffer_end[buffer_read];
+        check_delivered[head_patch[2:0]] <= head_end;
       end
       if (assign_valid) begin
         check_delivered[assign_tag[2:0]]  <= '0;

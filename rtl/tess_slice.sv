@@ -57,14 +57,6 @@ module tess_slice
   // Step word fields
   // --------------------------------------------------------------------------
 
-  function automatic logic [TAG_WIDTH-1:0] step_tag(input logic [W-1:0] step);
-    return step[STEP_TAG_LSB +: TAG_WIDTH];
-  endfunction
-
-  function automatic logic [STEP_WIDTH-1:0] step_index(input logic [W-1:0] step);
-    return step[STEP_INDEX_LSB +: STEP_WIDTH];
-  endfunction
-
   // A step may be written only while its queue row is free
   function automatic logic row_open(input logic [W-1:0] step,
                                     input logic [TAG_WIDTH-1:0] head,
@@ -99,52 +91,67 @@ module tess_slice
     end
   end
 
-  logic [2:0]   even_row;
-  logic [2:0]   odd_row;
-  logic [W-1:0] even_word;
-  logic [W-1:0] odd_word;
-  logic [W-1:0] oldest;
-  logic [W-1:0] second;
+  logic [BANK_DEPTH-1:0] even_select;
+  logic [BANK_DEPTH-1:0] odd_select;
+  logic [W-1:0]          even_word;
+  logic [W-1:0]          odd_word;
+  logic                  oldest_odd;
 
-  assign odd_row   = read_pointer[3:1];
-  assign even_row  = !read_pointer[0] ? read_pointer[3:1]
-                   : (read_pointer[3:1] == 3'(BANK_DEPTH - 1)) ? 3'd0
-                   : read_pointer[3:1] + 3'd1;
-  assign even_word = even_bank[even_row];
-  assign odd_word  = odd_bank[odd_row];
+  // Read ports as AND-OR over one-hot row selects
+  always_comb begin
+    for (int r = 0; r < BANK_DEPTH; r++) begin
+      odd_select[r]  = read_pointer[3:1] == 3'(r);
+      even_select[r] = read_pointer[0] ? (read_pointer[3:1] == 3'((r + BANK_DEPTH - 1) % BANK_DEPTH))
+                                       : (read_pointer[3:1] == 3'(r));
+    end
+    even_word = '0;
+    odd_word  = '0;
+    for (int r = 0; r < BANK_DEPTH; r++) begin
+      even_word = even_word | ({W{even_select[r]}} & even_bank[r]);
+      odd_word  = odd_word | ({W{odd_select[r]}} & odd_bank[r]);
+    end
+  end
 
-  assign oldest = read_pointer[0] ? odd_word : even_word;
-  assign second = read_pointer[0] ? even_word : odd_word;
+  assign oldest_odd = read_pointer[0];
 
   // --------------------------------------------------------------------------
   // Lane requests
   // --------------------------------------------------------------------------
 
-  logic oldest_valid;
-  logic second_valid;
-  logic second_same;
+  // Only the header fields of the oldest two steps are put in age order,
+  // the payload goes to the lanes straight from the banks.
+  localparam int HEAD_LSB = STEP_INDEX_LSB;
+
+  logic [W-1:HEAD_LSB] oldest;
+  logic [W-1:HEAD_LSB] second;
+  logic                oldest_valid;
+  logic                second_valid;
+  logic                second_same;
+
+  assign oldest = oldest_odd ? odd_word[W-1:HEAD_LSB] : even_word[W-1:HEAD_LSB];
+  assign second = oldest_odd ? even_word[W-1:HEAD_LSB] : odd_word[W-1:HEAD_LSB];
 
   assign oldest_valid = fifo_count != 4'd0;
   assign second_valid = fifo_count > 4'd1;
-  assign second_same  = step_tag(second) == step_tag(oldest);
+  assign second_same  = oldest[STEP_TAG_LSB +: TAG_WIDTH] == second[STEP_TAG_LSB +: TAG_WIDTH];
 
-  assign request_first  = oldest_valid && row_open(oldest, head_tag, head_row_limit);
+  assign request_first  = oldest_valid
+                       && row_open(W'({oldest, HEAD_LSB'(0)}), head_tag, head_row_limit);
   assign request_second = request_first && second_valid && second_same
-                       && row_open(second, head_tag, head_row_limit);
+                       && row_open(W'({second, HEAD_LSB'(0)}), head_tag, head_row_limit);
   assign request_lane   = oldest[STEP_INDEX_LSB +: 2];
-  assign request_head   = oldest_valid && (step_tag(oldest) == head_tag);
+  assign request_head   = oldest_valid && (oldest[STEP_TAG_LSB +: TAG_WIDTH] == head_tag);
   assign request_left   = oldest[STEP_LEFT_LSB +: STEP_WIDTH];
 
   // Pocket multiplexers
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
-      lane_step[l] = '0;
-      if (grant_first && request_lane == 2'(l)) begin
-        lane_step[l] = oldest;
-      end
-      if (grant_second && request_lane == 2'(l - 1)) begin
-        lane_step[l] = second;
-      end
+      logic first_here;
+      logic second_here;
+      first_here   = grant_first && request_lane == 2'(l);
+      second_here  = grant_second && request_lane == 2'(l - 1);
+      lane_step[l] = ({W{(first_here && !oldest_odd) || (second_here && oldest_odd)}} & even_word)
+                   | ({W{(first_here && oldest_odd) || (second_here && !oldest_odd)}} & odd_word);
     end
   end
 
@@ -322,7 +329,8 @@ module tess_slice
     (!grant_second || (grant_first && request_second)) && (!grant_first || request_first));
 
   a_steps_in_order: assert property (@(posedge clk) disable iff (!rst_n)
-    !request_second || step_index(second) == step_index(oldest) + 1'b1);
+    !request_second
+    || second[STEP_INDEX_LSB +: STEP_WIDTH] == oldest[STEP_INDEX_LSB +: STEP_WIDTH] + 1'b1);
 
   a_tag_queue: assert property (@(posedge clk) disable iff (!rst_n)
     (tag_count != 4'd0 || !last_arrival) && (tag_count != 4'(TAG_QUEUE) || !handoff_valid));
