@@ -484,11 +484,12 @@ module tess_tb;
       fail($sformatf("APB reset: ID reads %08h after reset", read_data));
   endtask
 
-  // Pin low between edges, for a number of clk or pclk periods
+  // Pin low between edges; returns once the internal reset has risen
   task automatic pulse_core_reset(input real width_ns);
     rst_n = 1'b0;
     #(width_ns);
     rst_n = 1'b1;
+    wait (!u_monitor.core_reset_n);
     clear_counter_model();
   endtask
 
@@ -496,6 +497,7 @@ module tess_tb;
     presetn = 1'b0;
     #(width_ns);
     presetn = 1'b1;
+    wait (!apb_reset_n);
   endtask
 
   // A write cut by a reset of either pin; the register must not take it later
@@ -642,9 +644,9 @@ module tess_tb;
   endtask
 
   task automatic test_single();
-    ready_mode = READY_HIGH;
-    feed(0, num_patches, 1'b0);
-    wait_drained(4000, "single");
+    ready_mode = READY_RANDOM;
+    feed(0, num_patches, 1'b1);
+    wait_drained(total_records() / 2 + 8000, "single");
     check_counters("after a single patch:");
     check_status_idle("after a single patch:");
   endtask

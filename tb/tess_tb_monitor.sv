@@ -52,16 +52,12 @@ module tess_tb_monitor
   longint pin_fall_cycle;
   longint pin_rise_cycle;
   bit     armed;
-  bit     in_reset;
-  int     reset_count;
-  longint reset_end_cycle;
 
   // Patches in arrival order, tag = arrival number mod 16
   int     taken;
   int     head;
   int     head_offset;
   int     sequence_patch [MAX_SEQUENCE];
-  longint accept_cycle [MAX_SEQUENCE];
   longint first_beat_cycle [MAX_SEQUENCE];
   longint last_beat_cycle [MAX_SEQUENCE];
   realtime first_beat_ns [MAX_SEQUENCE];
@@ -72,8 +68,6 @@ module tess_tb_monitor
   // Port counts, in counter order of the register map
   longint counts [NUM_COUNTERS];
   longint steps_total;
-  longint beats_total;
-  longint records_total;
   int     patches_done;
 
   // Hold check
@@ -103,9 +97,6 @@ module tess_tb_monitor
     pin_fall_cycle = 0;
     pin_rise_cycle = 0;
     armed = 0;
-    in_reset = 0;
-    reset_count = 0;
-    reset_end_cycle = 0;
     cycle = 0;
     clear_state();
   end
@@ -125,8 +116,6 @@ module tess_tb_monitor
     foreach (counts[i])
       counts[i] = 0;
     steps_total = 0;
-    beats_total = 0;
-    records_total = 0;
     patches_done = 0;
     clear_order();
   endfunction
@@ -261,11 +250,9 @@ module tess_tb_monitor
         counts[3]++;
       step_mask[slot / 2] = 1'b1;
       head_offset++;
-      records_total++;
     end
 
     counts[4]++;
-    beats_total++;
     steps_total += $countones(step_mask);
     if (rec_last != (head_offset == count))
       fail($sformatf("record last: rec_last %0d after record %0d of %0d, patch %0d",
@@ -314,7 +301,6 @@ module tess_tb_monitor
     end
 
     sequence_patch[taken] = patch_index;
-    accept_cycle[taken] = cycle;
     taken++;
     counts[0]++;
     if (is_culled(patch_data))
@@ -332,37 +318,29 @@ module tess_tb_monitor
         fail({"reset ports: patch_ready high in reset, at the ", reset_edge()});
       if (armed && rec_valid)
         fail({"reset ports: rec_valid high in reset, at the ", reset_edge()});
-      if (!in_reset) begin
-        in_reset = 1;
-        reset_count++;
-        clear_state();
-      end
+      clear_state();
       armed = 1;
-    end else begin
-      if (in_reset) begin
-        in_reset = 0;
-        reset_end_cycle = cycle - 1;
+    end else if (armed) begin
+      if (stalled) begin
+        if (!rec_valid)
+          fail("record hold: rec_valid fell while rec_ready was low");
+        else if (rec_data !== stalled_data || rec_keep !== stalled_keep || rec_last !== stalled_last)
+          fail($sformatf("record hold: beat changed while rec_ready was low (keep %02h to %02h)",
+                         stalled_keep, rec_keep));
       end
-      if (armed) begin
-        if (stalled) begin
-          if (!rec_valid)
-            fail("record hold: rec_valid fell while rec_ready was low");
-          else if (rec_data !== stalled_data || rec_keep !== stalled_keep || rec_last !== stalled_last)
-            fail($sformatf("record hold: beat changed while rec_ready was low (keep %02h to %02h)",
-                           stalled_keep, rec_keep));
-        end
-        stalled = rec_valid && !rec_ready;
-        stalled_data = rec_data;
-        stalled_keep = rec_keep;
-        stalled_last = rec_last;
-        if (stalled)
-          counts[5]++;
-        if (rec_valid && rec_ready)
-          check_beat();
-        if (patch_valid && patch_ready)
-          accept_patch();
-        skip_culled();
-      end
+
+      stalled = rec_valid && !rec_ready;
+      stalled_data = rec_data;
+      stalled_keep = rec_keep;
+      stalled_last = rec_last;
+      if (stalled)
+        counts[5]++;
+
+      if (rec_valid && rec_ready)
+        check_beat();
+      if (patch_valid && patch_ready)
+        accept_patch();
+      skip_culled();
     end
   end
 
