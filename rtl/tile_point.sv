@@ -21,7 +21,7 @@ module tile_point (
   input  logic [6:0]           ring_count,
   input  logic [20:0]          ring_reciprocal,
 
-  // Coordinates, six clocks later
+  // Coordinates, seven clocks later
   output logic [1:0][15:0]     lane_u,
   output logic [1:0][15:0]     lane_v
 );
@@ -72,12 +72,12 @@ module tile_point (
     .gated_clk(stage_clk)
   );
 
-  // Edge flags, side and domain wait for the three position stages and the
+  // Edge flags, side and domain wait for the four position stages and the
   // two stages of the two-thirds multiply.
-  logic [4:0][1:0] delay_edge;
-  logic [4:0][1:0] delay_corner;
-  logic [4:0][1:0] delay_side;
-  logic [4:0]      delay_domain;
+  logic [5:0][1:0] delay_edge;
+  logic [5:0][1:0] delay_corner;
+  logic [5:0][1:0] delay_side;
+  logic [5:0]      delay_domain;
 
   always_ff @(posedge stage_clk) begin
     if (reset) begin
@@ -86,10 +86,10 @@ module tile_point (
       delay_side   <= '0;
       delay_domain <= '0;
     end else begin
-      delay_edge   <= {delay_edge[3:0], lane_edge};
-      delay_corner <= {delay_corner[3:0], lane_corner};
-      delay_side   <= {delay_side[3:0], point_side};
-      delay_domain <= {delay_domain[3:0], point_domain};
+      delay_edge   <= {delay_edge[4:0], lane_edge};
+      delay_corner <= {delay_corner[4:0], lane_corner};
+      delay_side   <= {delay_side[4:0], point_side};
+      delay_domain <= {delay_domain[4:0], point_domain};
     end
   end
 
@@ -145,10 +145,10 @@ module tile_point (
   logic        shape_domain;
   logic [15:0] across_mirror;
 
-  assign shape_edge    = delay_edge[4];
-  assign shape_corner  = delay_corner[4];
-  assign shape_side    = delay_side[4];
-  assign shape_domain  = delay_domain[4];
+  assign shape_edge    = delay_edge[5];
+  assign shape_corner  = delay_corner[5];
+  assign shape_side    = delay_side[5];
+  assign shape_domain  = delay_domain[5];
   assign across_mirror = ONE - ring_across;
 
   logic [1:0][15:0] mirror;

@@ -61,8 +61,27 @@ module tile_position (
   end
 
   // --------------------------------------------------------------------------
-  // Multiply and round
+  // Multiply: two partial sums, then their sum with the rounding term
   // --------------------------------------------------------------------------
+
+  logic        partial_lower;
+  logic        partial_middle;
+  logic [22:0] partial_low;
+  logic [22:0] partial_high;
+
+  always_ff @(posedge stage_clk) begin
+    if (reset) begin
+      partial_lower  <= 1'b0;
+      partial_middle <= 1'b0;
+      partial_low    <= '0;
+      partial_high   <= '0;
+    end else begin
+      partial_lower  <= select_lower;
+      partial_middle <= select_middle;
+      partial_low    <= 23'(select_distance[2:0] * select_reciprocal) + 23'd16;
+      partial_high   <= 23'(select_distance[4:3] * select_reciprocal);
+    end
+  end
 
   logic        product_lower;
   logic        product_middle;
@@ -74,9 +93,9 @@ module tile_position (
       product_middle <= 1'b0;
       product        <= '0;
     end else begin
-      product_lower  <= select_lower;
-      product_middle <= select_middle;
-      product        <= 26'(select_distance * select_reciprocal) + 26'd16;
+      product_lower  <= partial_lower;
+      product_middle <= partial_middle;
+      product        <= 26'(partial_low) + {partial_high, 3'b000};
     end
   end
 

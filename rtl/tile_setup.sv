@@ -36,23 +36,21 @@ module tile_setup
   // Reciprocal tables
   // --------------------------------------------------------------------------
 
-  // T[m] = round(2^20 / m) and the drop to the next entry. Entry 64 has no
-  // drop because its fraction is always zero.
+  // T[m] = round(2^20 / m) and the drop to the next entry, as ORed decodes so
+  // that the tables map flat. Entry 64 has no drop because its fraction is
+  // always zero.
   function automatic logic [20:0] reciprocal_of(input logic [6:0] entry);
     reciprocal_of = '0;
     for (int m = 1; m <= 64; m++) begin
-      if (entry == 7'(m)) begin
-        reciprocal_of = 21'(((1 << 21) + m) / (2 * m));
-      end
+      reciprocal_of = reciprocal_of | ((entry == 7'(m)) ? 21'(((1 << 21) + m) / (2 * m)) : 21'd0);
     end
   endfunction
 
   function automatic logic [17:0] drop_of(input logic [6:0] entry);
     drop_of = '0;
     for (int m = 1; m < 64; m++) begin
-      if (entry == 7'(m)) begin
-        drop_of = 18'(((1 << 21) + m) / (2 * m) - ((1 << 21) + m + 1) / (2 * m + 2));
-      end
+      drop_of = drop_of | ((entry == 7'(m))
+                ? 18'(((1 << 21) + m) / (2 * m) - ((1 << 21) + m + 1) / (2 * m + 2)) : 18'd0);
     end
   endfunction
 
@@ -164,29 +162,39 @@ module tile_setup
   // --------------------------------------------------------------------------
 
   // An inner count of integer spacing rounded up to even is the count of
-  // fractional-even spacing, 2 ceil(F / 512).
-  logic [14:0] clamped;
-  logic [6:0]  whole;
-  logic [7:0]  fraction;
-  logic [6:0]  integer_count;
-  logic [6:0]  even_count;
-  logic [6:0]  count;
+  // fractional-even spacing, 2 ceil(F / 512). Counts are formed from the raw
+  // factor and replaced where it clamps, to keep the increment off the
+  // compare.
+  logic       clamp_low;
+  logic       clamp_high;
+  logic       even;
+  logic [6:0] integer_count;
+  logic [6:0] even_count;
+  logic [6:0] count;
+  logic [6:0] whole;
+  logic [7:0] fraction;
+
+  assign clamp_low     = raw_factor < (raw_spacing ? 16'd512 : 16'd256);
+  assign clamp_high    = raw_factor > 16'd16384;
+  assign even          = raw_spacing | raw_index[2];
+  assign integer_count = raw_factor[14:8] + 7'(raw_factor[7:0] != 8'd0);
+  assign even_count    = {raw_factor[14:9] + 6'(raw_factor[8:0] != 9'd0), 1'b0};
 
   always_comb begin
-    if (raw_factor < (raw_spacing ? 16'd512 : 16'd256)) begin
-      clamped = raw_spacing ? 15'd512 : 15'd256;
-    end else if (raw_factor > 16'd16384) begin
-      clamped = 15'd16384;
+    if (clamp_high) begin
+      count    = 7'd64;
+      whole    = 7'd64;
+      fraction = 8'd0;
+    end else if (clamp_low) begin
+      count    = even ? 7'd2 : 7'd1;
+      whole    = 7'd2;
+      fraction = 8'd0;
     end else begin
-      clamped = raw_factor[14:0];
+      count    = even ? even_count : integer_count;
+      whole    = raw_factor[14:8];
+      fraction = raw_factor[7:0];
     end
   end
-
-  assign whole         = clamped[14:8];
-  assign fraction      = clamped[7:0];
-  assign integer_count = whole + 7'(fraction != 8'd0);
-  assign even_count    = {clamped[14:9] + 6'(clamped[8:0] != 9'd0), 1'b0};
-  assign count         = (raw_spacing | raw_index[2]) ? even_count : integer_count;
 
   logic       first_valid;
   logic [2:0] first_index;
@@ -305,6 +313,7 @@ module tile_setup
   // --------------------------------------------------------------------------
 
   logic [5:0]  last_ring;
+  logic [4:0]  ring_less;
   logic [7:0]  inner_sum;
   logic [11:0] side_product;
   logic [9:0]  ring_product;
@@ -319,12 +328,14 @@ module tile_setup
   always_ff @(posedge clk) begin
     if (reset) begin
       last_ring      <= '0;
+      ring_less      <= '0;
       inner_sum      <= '0;
       outer_size     <= '0;
       inner_u_length <= '0;
       inner_v_length <= '0;
     end else if (phase == RING_FIRST) begin
       last_ring      <= (u_count < v_count) ? u_count[6:1] : v_count[6:1];
+      ring_less      <= (u_count < v_count) ? 5'(u_count[6:1] - 6'd1) : 5'(v_count[6:1] - 6'd1);
       inner_sum      <= 8'(u_count + v_count);
       outer_size     <= 9'(edge_count[0]) + 9'(edge_count[1]) + 9'(edge_count[2])
                       + (result_domain ? 9'd0 : 9'(edge_count[3]));
@@ -339,8 +350,8 @@ module tile_setup
       ring_product <= '0;
       inner_size   <= '0;
     end else if (phase == RING_SECOND) begin
-      side_product <= 12'(inner_sum * 12'(last_ring - 6'd1));
-      ring_product <= 10'(last_ring * 10'(last_ring - 6'd1));
+      side_product <= 12'(inner_sum * ring_less);
+      ring_product <= 10'(last_ring * ring_less);
       if (result_domain) begin
         inner_size <= innermost ? 9'd1 : 9'(3 * inner_u_length);
       end else if (innermost) begin

@@ -30,7 +30,7 @@ module tile_stitcher
   output logic [1:0][W-1:0]             steps_word
 );
 
-  localparam int DELAY       = 6;
+  localparam int DELAY       = 7;
   localparam int OUTER_FIRST = 0;
   localparam int OUTER_NEXT  = 1;
   localparam int INNER_FIRST = 2;

@@ -109,6 +109,10 @@ module tile_walker
   logic [6:0]             j;
   logic [6:0]             rest_i;
   logic [6:0]             rest_j;
+  logic                   outer_done;
+  logic                   outer_last;
+  logic                   inner_done;
+  logic                   inner_last;
   logic                   balance_negative;
   logic signed [15:0]     balance_outer;
   logic signed [15:0]     balance_inner;
@@ -152,18 +156,18 @@ module tile_walker
   assign inner_line_u  = ~patch_domain & last_pass & (inner_v == 6'd0) & (inner_u != 6'd0);
   assign inner_line_v  = ~patch_domain & last_pass & (inner_u == 6'd0) & (inner_v != 6'd0);
   assign backward      = (inner_line_u & (side == 2'd2)) | (inner_line_v & (side == 2'd3));
-  assign outer_wrap    = last_side & (rest_i == 7'd1);
-  assign inner_wrap    = last_side & ~last_pass & (rest_j == 7'd1);
+  assign outer_wrap    = last_side & outer_last;
+  assign inner_wrap    = last_side & ~last_pass & inner_last;
 
-  assign outer_first      = (rest_j == 7'd0) | ((rest_i != 7'd0) & ~balance_negative);
-  assign pair_outer_inner = outer_first & (rest_j != 7'd0) & ((rest_i == 7'd1) | balance_outer[15]);
-  assign pair_inner_outer = ~outer_first & (rest_i != 7'd0) & ((rest_j == 7'd1) | ~balance_inner[15]);
+  assign outer_first      = inner_done | (~outer_done & ~balance_negative);
+  assign pair_outer_inner = outer_first & ~inner_done & (outer_last | balance_outer[15]);
+  assign pair_inner_outer = ~outer_first & ~outer_done & (inner_last | ~balance_inner[15]);
   assign pair             = ~first_patch & (pair_outer_inner | pair_inner_outer);
   assign advance_outer    = outer_first | pair;
   assign advance_inner    = ~outer_first | pair;
-  assign side_end         = pair ? ((rest_i == 7'd1) & (rest_j == 7'd1))
-                          : outer_first ? ((rest_i == 7'd1) & (rest_j == 7'd0))
-                          : ((rest_i == 7'd0) & (rest_j == 7'd1));
+  assign side_end         = pair ? (outer_last & inner_last)
+                          : outer_first ? (outer_last & inner_done)
+                          : (outer_done & inner_last);
   assign final_step       = side_end & last_side & last_pass;
 
   // --------------------------------------------------------------------------
@@ -272,6 +276,10 @@ module tile_walker
       j           <= '0;
       rest_i      <= '0;
       rest_j      <= '0;
+      outer_done  <= 1'b0;
+      outer_last  <= 1'b0;
+      inner_done  <= 1'b0;
+      inner_last  <= 1'b0;
       balance_negative <= 1'b0;
       balance_outer <= '0;
       balance_inner <= '0;
@@ -299,6 +307,10 @@ module tile_walker
       j           <= '0;
       rest_i      <= setup_edge_count[0];
       rest_j      <= {1'b0, setup_inner_u_length};
+      outer_done  <= (start_a == 7'd0);
+      outer_last  <= (start_a == 7'd1);
+      inner_done  <= (start_b == 7'd0);
+      inner_last  <= (start_b == 7'd1);
       balance_negative <= start_balance[9];
       balance_outer <= 16'(start_outer);
       balance_inner <= 16'(start_inner);
@@ -329,6 +341,10 @@ module tile_walker
         j           <= '0;
         rest_i      <= {1'b0, inner_u};
         rest_j      <= {1'b0, pass_u};
+        outer_done  <= (start_a == 7'd0);
+        outer_last  <= (start_a == 7'd1);
+        inner_done  <= (start_b == 7'd0);
+        inner_last  <= (start_b == 7'd1);
         balance_negative <= start_balance[9];
         balance_outer <= 16'(start_outer);
         balance_inner <= 16'(start_inner);
@@ -351,6 +367,10 @@ module tile_walker
           j        <= '0;
           rest_i   <= next_a;
           rest_j   <= next_b;
+          outer_done  <= (start_a == 7'd0);
+          outer_last  <= (start_a == 7'd1);
+          inner_done  <= (start_b == 7'd0);
+          inner_last  <= (start_b == 7'd1);
           balance_negative <= start_balance[9];
           balance_outer <= 16'(start_outer);
           balance_inner <= 16'(start_inner);
@@ -360,6 +380,14 @@ module tile_walker
           j       <= j + 7'(advance_inner);
           rest_i  <= rest_i - 7'(advance_outer);
           rest_j  <= rest_j - 7'(advance_inner);
+          if (advance_outer) begin
+            outer_done <= outer_last;
+            outer_last <= (rest_i == 7'd2);
+          end
+          if (advance_inner) begin
+            inner_done <= inner_last;
+            inner_last <= (rest_j == 7'd2);
+          end
           if (pair) begin
             balance_negative <= outer_then_inner[15];
             balance_outer <= pair_then_outer;
@@ -423,7 +451,7 @@ module tile_walker
       step_outer_wrap  <= outer_wrap;
       step_inner_wrap  <= inner_wrap;
       step_backward    <= backward;
-      step_inner_corner <= (rest_j == 7'd1);
+      step_inner_corner <= inner_last;
       step_ring        <= ring;
       step_side        <= side;
       step_i           <= i;
