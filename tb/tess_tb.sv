@@ -384,7 +384,7 @@ module tess_tb;
     end
   endtask
 
-  // Traffic idle: every counter is exact, or within the window of a write
+  // With traffic idle every counter is exact, or within the window of a write
   task automatic check_counters(input string when);
     logic [31:0] read_data;
     longint      now;
@@ -407,7 +407,7 @@ module tess_tb;
     end
   endtask
 
-  // Traffic running: a read returns a value from the access window
+  // A read while counting returns a value from the access window
   task automatic check_counter_in_flight(input int counter);
     logic [31:0] read_data;
     longint      low;
@@ -484,7 +484,7 @@ module tess_tb;
       fail($sformatf("APB reset: ID reads %08h after reset", read_data));
   endtask
 
-  // Pin low between edges; returns once the internal reset has risen
+  // Pin low between edges, until the internal reset has risen
   task automatic pulse_core_reset(input real width_ns);
     rst_n = 1'b0;
     #(width_ns);
@@ -500,7 +500,7 @@ module tess_tb;
     wait (!apb_reset_n);
   endtask
 
-  // A write cut by a reset of either pin; the register must not take it later
+  // A write cut by a reset of either pin, which the register must never take later
   task automatic reset_in_access(input bit core, input bit setup_phase, input real width_ns,
                                  input logic [31:0] old_value, input logic [31:0] new_value);
     logic [31:0] read_data;
@@ -605,7 +605,7 @@ module tess_tb;
     if (grant_pct < 95.0)
       fail($sformatf("lane grant: %0.2f%% of lane cycles granted, below 95", grant_pct));
 
-    // Busiest tile: the largest patch of the case
+    // Busiest tile window, from the largest patch of the case
     busiest = 0;
     for (int patch = 1; patch < num_patches; patch++)
       if (record_count[patch] > record_count[busiest])
@@ -734,7 +734,7 @@ module tess_tb;
     feed(0, num_patches, 1'b1);
     wait_delivered(5, 20000);
 
-    // presetn alone: core and registers carry on
+    // presetn alone, with the core and registers carrying on
     apb_write_ok(ADDR_SCRATCH, 32'h5EED_0001);
     reset_in_access(1'b0, 1'b0, 3.0 * pclk_period_ns, 32'h0000_00A1, 32'h0000_00B1);
     reset_in_access(1'b0, 1'b0, pclk_period_ns, 32'h0000_00A2, 32'h0000_00B2);
@@ -745,7 +745,7 @@ module tess_tb;
     wait_drained(200 * num_patches + 4000, "apb_resets");
     check_counters("after presetn in traffic:");
 
-    // rst_n in an access: never performed, then cleared
+    // rst_n in an access, never performed and then cleared
     feed(0, num_patches, 1'b1);
     wait_delivered(5, 20000);
     reset_in_access(1'b1, 1'b1, 20.0 * clk_period_ns, 32'h0000_00C1, 32'h0000_00D1);
@@ -849,7 +849,7 @@ module tess_tb;
     check_counters("after writes while counting:");
     check_status_idle("after traffic:");
 
-    // Stall: every tag in use, status in range
+    // Long stall with every tag in use
     ready_mode = READY_LOW;
     feed(2 * third, num_patches, 1'b0);
     repeat (600) @(posedge clk);

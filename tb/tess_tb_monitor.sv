@@ -185,9 +185,14 @@ module tess_tb_monitor
   endfunction
 
   function automatic void close_order(int number);
+    int patch;
+    patch = sequence_patch[number];
     if (largest_point >= point_count)
       fail($sformatf("order: patch %0d (number %0d) has %0d points but index %0d",
-                     sequence_patch[number], number, point_count, largest_point));
+                     patch, number, point_count, largest_point));
+    if (point_count != spec_point_count(patch_words[patch]))
+      fail($sformatf("point count: patch %0d (number %0d) has %0d points, its ring sizes give %0d",
+                     patch, number, point_count, spec_point_count(patch_words[patch])));
     clear_order();
   endfunction
 
@@ -285,7 +290,9 @@ module tess_tb_monitor
       return;
     end
 
-    // Tag t + 8 only once patch t has left the queue
+    // Tag t + 8 only once patch t has left the queue. Up to two rows of t may
+    // still sit in the drain's read-data and output registers, because the
+    // head advances when its last row is read.
     if (taken >= 8) begin
       oldest = taken - 8;
       while (oldest >= 0 && record_count[sequence_patch[oldest]] == 0)

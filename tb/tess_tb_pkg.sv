@@ -89,6 +89,53 @@ package tess_tb_pkg;
     return culled;
   endfunction
 
+  // Segment count of one factor (the specification, section 3.2)
+  function automatic int segments(logic [15:0] factor, logic spacing, bit inner);
+    int clamped;
+    int count;
+    clamped = int'(factor);
+    if (clamped < (spacing ? 512 : 256))
+      clamped = spacing ? 512 : 256;
+    if (clamped > 16384)
+      clamped = 16384;
+    count = spacing ? ((clamped + 511) >> 9) << 1 : (clamped + 255) >> 8;
+    if (inner)
+      count += count & 1;
+    return count;
+  endfunction
+
+  // Point count from the ring sizes, without the model
+  function automatic int spec_point_count(logic [127:0] word);
+    int edges [4];
+    int count_u;
+    int count_v;
+    int across_u;
+    int across_v;
+    int points;
+    for (int edge_index = 0; edge_index < 4; edge_index++)
+      edges[edge_index] = segments(word[16 * edge_index +: 16], word[97], 0);
+    count_u = segments(word[79:64], word[97], 1);
+    count_v = segments(word[95:80], word[97], 1);
+
+    if (word[96]) begin
+      points = edges[0] + edges[1] + edges[2];
+      for (int ring = 1; ring <= count_u / 2; ring++)
+        points += count_u - 2 * ring > 0 ? 3 * (count_u - 2 * ring) : 1;
+      return points;
+    end
+
+    points = edges[0] + edges[1] + edges[2] + edges[3];
+    for (int ring = 1; ring <= (count_u < count_v ? count_u : count_v) / 2; ring++) begin
+      across_u = count_u - 2 * ring;
+      across_v = count_v - 2 * ring;
+      if (across_u > 0 && across_v > 0)
+        points += 2 * across_u + 2 * across_v;
+      else
+        points += across_u + across_v + 1;
+    end
+    return points;
+  endfunction
+
   function automatic logic [63:0] expected_record(int patch, int offset, int tag);
     logic [63:0] word;
     word = record_words[record_first[patch] + offset];
