@@ -1,0 +1,54 @@
+# ============================================================================
+# global_place.tcl
+# Global placement and design repair of the top
+# ============================================================================
+
+source $::env(TOP_DIR)/load.tcl
+load_stage 4_grid
+
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# The spine and bay hold a small share of the die, so the target density is
+# that of the logic regions, not of the die.
+# The mouths of the bank channels carry the read and write buses, so the
+# placer keeps them at half density. The blockages go again before
+# legalization, which would report the taps under them as outside any row.
+set block [ord::get_db_block]
+set mouths {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set box [$inst getBBox]
+  dict set mouths [$box xMin] 1
+}
+set spine_bottom 0
+set spine_top [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tess_tile"} continue
+  set box [$inst getBBox]
+  if {[$box yMin] == 0 || [$box yMin] < $spine_top / 2} {
+    set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+  } else {
+    set spine_top [expr {min($spine_top, [$box yMin])}]
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set channel [expr {round(14.0 * $dbu)}]
+set margin  [expr {round(10.0 * $dbu)}]
+set blockages {}
+foreach x [dict keys $mouths] {
+  set blockage [odb::dbBlockage_create $block [expr {$x - $channel}] [expr {$spine_bottom - $margin}] $x [expr {$spine_top + $margin}]]
+  $blockage setMaxDensity 50
+  lappend blockages $blockage
+}
+
+global_placement -density 0.55 -timing_driven
+
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+
+estimate_parasitics -placement
+repair_design
+puts "after repair: [llength [get_cells *]] instances"
+
+save_stage 5_global_place

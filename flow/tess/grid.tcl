@@ -1,0 +1,84 @@
+# ============================================================================
+# grid.tcl
+# Taps and the top's power grid
+# ============================================================================
+
+source $::env(TOP_DIR)/load.tcl
+load_stage 3_scan_swap
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+# The kit's tap doubles as the end cap. Rows are already cut, so the halo
+# here changes nothing.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+        -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width 2.0
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Strap sizes
+# ----------------------------------------------------------------------------
+
+# The bump sources for sign-off are generated from the M9 values below.
+set m7_width   0.544
+set m7_pitch   5.4
+set m7_offset  1.0
+set m8_width   1.6
+set m8_pitch   4.8
+set m8_offset  1.0
+set m9_width   1.6
+set m9_pitch   4.8
+set m9_offset  1.0
+
+# ----------------------------------------------------------------------------
+# Logic regions
+# ----------------------------------------------------------------------------
+
+# Spine, bay and channels get the platform's rails and M5 and M6 straps.
+# M7 to M9 run over the whole die, tiles and banks included.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+               -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+               -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+               -pitch $m9_pitch -offset $m9_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Stock via arrays break the deck's cut spacing on V6 and the GDS check on
+# V8, so both get an explicit cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Blocks
+# ----------------------------------------------------------------------------
+
+# The tiles end their own grid in M6 straps, their supply pins.
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells tess_tile -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# The banks' supply pins are M4 rails, crossed by the core's M5 straps.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid banks -layers {M4 M5}
+
+pdngen
+
+require_supplies
+save_stage 4_grid

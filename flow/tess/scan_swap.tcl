@@ -1,0 +1,25 @@
+# ============================================================================
+# scan_swap.tcl
+# Swap the top's own flops for scan flops
+# ============================================================================
+
+source $::env(TOP_DIR)/load.tcl
+source $::env(TOP_COMMON)/scan_swap.tcl
+load_stage 2_floorplan
+
+# Synchronizer stages (sync_ff of every sync_bit and reset_sync) stay plain
+# flops and out of the chains. The reset synchronizers are built of the
+# asynchronous-reset flop, which the flop pattern skips anyway.
+set synchronizers {*.sync_ff*}
+
+set swapped [scan_swap -flops DFFHQN* -scan_cell SDFHx1 -exclude $synchronizers -enable scan_en]
+puts "swapped $swapped flops"
+
+set left {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match DFFHQN* [[$inst getMaster] getName]]} { lappend left [$inst getName] }
+}
+puts "plain flops kept: [llength $left]"
+foreach name $left { puts "  $name" }
+
+save_stage 3_scan_swap

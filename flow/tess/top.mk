@@ -1,0 +1,134 @@
+# ============================================================================
+# top.mk
+# Top flow from synthesis through placement
+# ============================================================================
+
+TOP_DIR      := $(abspath flow/tess)
+TOP_COMMON   := $(abspath flow/common)
+TOP_WORK     ?= $(abspath $(BUILD)/tess)
+TOP_RTL      ?= $(abspath rtl/tess_pkg.sv $(filter-out rtl/tess_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+TOP_RESULTS  := $(TOP_WORK)/results/asap7/tess/base
+TOP_NETLIST  ?= $(TOP_RESULTS)/1_2_yosys.v
+TOP_DB       := $(TOP_WORK)/db
+TOP_LOGS     := $(TOP_WORK)/logs
+TOP_REPORTS  := $(TOP_WORK)/reports
+
+# ----------------------------------------------------------------------------
+# Kit and views
+# ----------------------------------------------------------------------------
+
+TOP_ASAP7    := $(FLOW_HOME)/platforms/asap7
+TOP_VTS      := L R SL
+TOP_STOCK_TECH := $(TOP_ASAP7)/lef/asap7_tech_1x_201209.lef
+
+# The tile's abstract marks its L with OVERLAP obstructions, a layer that the
+# kit's technology LEF leaves commented out. A run-time copy enables it.
+export TOP_TECH_LEF   := $(TOP_WORK)/platform/asap7_tech_overlap.lef
+export TOP_CELL_LEFS  := $(foreach vt,$(TOP_VTS),$(TOP_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export TOP_BANK_LEF   := $(TOP_ASAP7)/lef/fakeregfile_128x64.lef
+export TOP_BANK_LIB   := $(TOP_ASAP7)/lib/NLDM/fakeregfile_128x64.lib
+export TOP_TILE_LEF   ?= $(abspath $(BUILD)/tess_tile/views/tess_tile.lef)
+export TOP_TILE_LIB   ?= $(firstword $(wildcard $(abspath $(BUILD)/tess_tile/views)/*[Ss][Ll][Oo][Ww]*.lib $(abspath $(BUILD)/tess_tile/views)/*[Ss][Ss]*.lib))
+top_libs = $(foreach vt,$(TOP_VTS), \
+             $(TOP_ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+             $(TOP_ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+             $(TOP_ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+             $(TOP_ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+             $(TOP_ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+export TOP_SLOW_LIBS  := $(call top_libs,SS)
+export TOP_RC_TCL     := $(TOP_ASAP7)/setRC.tcl
+export TOP_TRACKS_TCL := $(TOP_ASAP7)/openRoad/make_tracks.tcl
+export TOP_FUNC_SDC   := $(abspath constraints/tess_func.sdc)
+export TOP_SHIFT_SDC  := $(abspath constraints/tess_shift.sdc)
+export TOP_DIR TOP_COMMON TOP_DB TOP_REPORTS TOP_NETLIST THREADS
+
+$(TOP_TECH_LEF): $(TOP_STOCK_TECH)
+	mkdir -p $(dir $@)
+	sed -e 's/^#LAYER OVERLAP/LAYER OVERLAP/' -e 's/^#  TYPE OVERLAP ;/  TYPE OVERLAP ;/' \
+	    -e 's/^#END OVERLAP/END OVERLAP/' $< > $@.tmp
+	grep -q '^  TYPE OVERLAP ;' $@.tmp
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# DONT_USE_CELLS goes on the command line because the platform overwrites
+# it. DFFHQx4 has no scan twin, so flops must map to DFFHQN.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TOP_ORFS     := $(MAKE) -C $(FLOW_HOME) \
+                  DESIGN_CONFIG=$(TOP_DIR)/config.mk \
+                  WORK_HOME=$(TOP_WORK) \
+                  TOP_RTL="$(TOP_RTL)" \
+                  TOP_FUNC_SDC=$(TOP_FUNC_SDC) \
+                  DONT_USE_CELLS="$(TOP_DONT_USE)" \
+                  NUM_CORES=$(THREADS)
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) $(TOP_DIR)/config.mk
+	$(TOP_ORFS) $@
+
+$(TOP_REPORTS)/synth_cells.txt: $(TOP_NETLIST) $(TOP_VIEWS) $(TOP_DIR)/count_cells.tcl
+	$(call top_stage,count_cells,1_count_cells)
+
+# ----------------------------------------------------------------------------
+# Own stages
+# ----------------------------------------------------------------------------
+
+TOP_OPENROAD = mkdir -p $(TOP_DB) $(TOP_LOGS) $(TOP_REPORTS) && \
+               openroad -no_init -no_splash -exit -threads $(THREADS)
+top_stage    = $(TOP_OPENROAD) $(TOP_DIR)/$(1).tcl 2>&1 | tee $(TOP_LOGS)/$(2).log; test $${PIPESTATUS[0]} -eq 0
+
+TOP_VIEWS := $(TOP_TECH_LEF) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_DIR)/load.tcl
+
+$(TOP_DB)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_VIEWS) $(TOP_DIR)/floorplan.tcl $(TOP_FUNC_SDC)
+	$(call top_stage,floorplan,2_floorplan)
+
+$(TOP_DB)/3_scan_swap.odb: $(TOP_DB)/2_floorplan.odb $(TOP_DIR)/scan_swap.tcl $(TOP_COMMON)/scan_swap.tcl
+	$(call top_stage,scan_swap,3_scan_swap)
+
+$(TOP_DB)/4_grid.odb: $(TOP_DB)/3_scan_swap.odb $(TOP_DIR)/grid.tcl
+	$(call top_stage,grid,4_grid)
+
+$(TOP_DB)/5_global_place.odb: $(TOP_DB)/4_grid.odb $(TOP_DIR)/global_place.tcl
+	$(call top_stage,global_place,5_global_place)
+
+$(TOP_DB)/6_scan_stitch.odb: $(TOP_DB)/5_global_place.odb $(TOP_DIR)/scan_stitch.tcl $(TOP_COMMON)/scan_stitch.tcl
+	$(call top_stage,scan_stitch,6_scan_stitch)
+
+$(TOP_DB)/7_place.odb: $(TOP_DB)/6_scan_stitch.odb $(TOP_DIR)/detail_place.tcl
+	$(call top_stage,detail_place,7_place)
+
+$(TOP_REPORTS)/timing_ss.rpt: $(TOP_DB)/7_place.odb $(TOP_DIR)/timing.tcl $(TOP_FUNC_SDC)
+	$(call top_stage,timing,8_timing)
+
+$(TOP_DB)/9_global_route.odb: $(TOP_DB)/7_place.odb $(TOP_DIR)/global_route.tcl
+	$(call top_stage,global_route,9_global_route)
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: top-synth top-cells top-floorplan top-scan top-grid top-global-place top-stitch
+.PHONY: top-place top-timing top-route top-check top-image top-power-sources
+top-synth:        $(TOP_RESULTS)/1_2_yosys.v
+top-cells:        $(TOP_REPORTS)/synth_cells.txt
+top-floorplan:    $(TOP_DB)/2_floorplan.odb
+top-scan:         $(TOP_DB)/3_scan_swap.odb
+top-grid:         $(TOP_DB)/4_grid.odb
+top-global-place: $(TOP_DB)/5_global_place.odb
+top-stitch:       $(TOP_DB)/6_scan_stitch.odb
+top-place:        $(TOP_DB)/7_place.odb
+top-timing:       $(TOP_REPORTS)/timing_ss.rpt
+top-route:        $(TOP_DB)/9_global_route.odb
+
+# The check reads the placed database by default; TOP_CHECK_DB names another.
+TOP_CHECK_DB ?= $(TOP_DB)/7_place.odb
+top-check: $(TOP_CHECK_DB)
+	export TOP_CHECK_DB=$(TOP_CHECK_DB); $(call top_stage,check_floorplan,check_floorplan)
+
+top-image: $(TOP_DB)/7_place.odb
+	$(call top_stage,image,image)
+
+top-power-sources: $(TOP_DB)/2_floorplan.odb
+	$(PYTHON_EXE) $(TOP_DIR)/power_sources.py --grid $(TOP_DIR)/grid.tcl \
+	  --die $$(cat $(TOP_REPORTS)/die_um.txt) --out signoff/tess.power.toml
