@@ -105,7 +105,7 @@ module tess_tile
   logic                   step_outer_wrap;
   logic                   step_inner_wrap;
   logic                   step_backward;
-  logic                   step_inner_corner;
+  logic                   step_corner;
   logic [5:0]             step_ring;
   logic [1:0]             step_side;
   logic [6:0]             step_i;
@@ -150,7 +150,7 @@ module tess_tile
     .step_outer_wrap       (step_outer_wrap),
     .step_inner_wrap       (step_inner_wrap),
     .step_backward         (step_backward),
-    .step_inner_corner     (step_inner_corner),
+    .step_corner           (step_corner),
     .step_ring             (step_ring),
     .step_side             (step_side),
     .step_i                (step_i),
@@ -208,7 +208,7 @@ module tess_tile
     .step_outer_wrap       (step_outer_wrap),
     .step_inner_wrap       (step_inner_wrap),
     .step_backward         (step_backward),
-    .step_inner_corner     (step_inner_corner),
+    .step_corner           (step_corner),
     .step_ring             (step_ring),
     .step_side             (step_side),
     .step_i                (step_i),

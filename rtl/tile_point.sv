@@ -97,41 +97,41 @@ module tile_point (
   // Two-thirds multiply, q = (c * 43691 + 32768) >> 16
   // --------------------------------------------------------------------------
 
-  logic [23:0]      third_low;
-  logic [23:0]      third_high;
-  logic [1:0][15:0] third_along;
-  logic [15:0]      third_across;
+  logic [23:0]      partial_low;
+  logic [23:0]      partial_high;
+  logic [1:0][15:0] partial_along;
+  logic [15:0]      partial_across;
 
   always_ff @(posedge stage_clk) begin
     if (reset) begin
-      third_low    <= '0;
-      third_high   <= '0;
-      third_along  <= '0;
-      third_across <= '0;
+      partial_low    <= '0;
+      partial_high   <= '0;
+      partial_along  <= '0;
+      partial_across <= '0;
     end else begin
-      third_low    <= 24'(across * 8'hAB);
-      third_high   <= 24'(across * 8'hAA);
-      third_along  <= along;
-      third_across <= across;
+      partial_low    <= 24'(across * 8'hAB);
+      partial_high   <= 24'(across * 8'hAA);
+      partial_along  <= along;
+      partial_across <= across;
     end
   end
 
-  logic [31:0]      sum_third;
-  logic [15:0]      ring_third;
-  logic [1:0][15:0] ring_along;
-  logic [15:0]      ring_across;
+  logic [31:0]      thirds_sum;
+  logic [15:0]      two_thirds;
+  logic [1:0][15:0] final_along;
+  logic [15:0]      final_across;
 
-  assign sum_third = 32'(third_low) + {third_high, 8'd0} + 32'd32768;
+  assign thirds_sum = 32'(partial_low) + {partial_high, 8'd0} + 32'd32768;
 
   always_ff @(posedge stage_clk) begin
     if (reset) begin
-      ring_third  <= '0;
-      ring_along  <= '0;
-      ring_across <= '0;
+      two_thirds   <= '0;
+      final_along  <= '0;
+      final_across <= '0;
     end else begin
-      ring_third  <= sum_third[31:16];
-      ring_along  <= third_along;
-      ring_across <= third_across;
+      two_thirds   <= thirds_sum[31:16];
+      final_along  <= partial_along;
+      final_across <= partial_across;
     end
   end
 
@@ -149,27 +149,51 @@ module tile_point (
   assign shape_corner  = delay_corner[5];
   assign shape_side    = delay_side[5];
   assign shape_domain  = delay_domain[5];
-  assign across_mirror = ONE - ring_across;
+  assign across_mirror = ONE - final_across;
 
   logic [1:0][15:0] mirror;
   logic [1:0][15:0] offset;
   logic [1:0][15:0] rest;
   logic [15:0]      corner_rest;
+  logic [1:0][15:0] next_u;
+  logic [1:0][15:0] next_v;
 
   // Triangle ring points are q + d and 1 - 2q - d with d = p(r + t) - p(r).
   // A corner is formed as the first point of the next side, because the end
   // of a side rounds differently.
-  assign corner_rest = ONE - {ring_third[14:0], 1'b0};
+  assign corner_rest = ONE - {two_thirds[14:0], 1'b0};
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      mirror[lane] = ONE - ring_along[lane];
+      mirror[lane] = ONE - final_along[lane];
       if (shape_corner[lane]) begin
         offset[lane] = corner_rest;
-        rest[lane]   = ring_third;
+        rest[lane]   = two_thirds;
       end else begin
-        offset[lane] = ring_third + ring_along[lane] - ring_across;
-        rest[lane]   = ONE - {ring_third[14:0], 1'b0} - ring_along[lane] + ring_across;
+        offset[lane] = two_thirds + final_along[lane] - final_across;
+        rest[lane]   = ONE - {two_thirds[14:0], 1'b0} - final_along[lane] + final_across;
+      end
+
+      if (shape_edge[lane]) begin
+        case ({shape_domain, shape_side})
+          3'b000:  {next_u[lane], next_v[lane]} = {final_along[lane], 16'd0};
+          3'b001:  {next_u[lane], next_v[lane]} = {ONE, final_along[lane]};
+          3'b010:  {next_u[lane], next_v[lane]} = {mirror[lane], ONE};
+          3'b011:  {next_u[lane], next_v[lane]} = {16'd0, mirror[lane]};
+          3'b100:  {next_u[lane], next_v[lane]} = {final_along[lane], 16'd0};
+          3'b101:  {next_u[lane], next_v[lane]} = {mirror[lane], final_along[lane]};
+          default: {next_u[lane], next_v[lane]} = {16'd0, mirror[lane]};
+        endcase
+      end else begin
+        case ({shape_domain, shape_side})
+          3'b000:  {next_u[lane], next_v[lane]} = {final_along[lane], final_across};
+          3'b001:  {next_u[lane], next_v[lane]} = {across_mirror, final_along[lane]};
+          3'b010:  {next_u[lane], next_v[lane]} = {mirror[lane], across_mirror};
+          3'b011:  {next_u[lane], next_v[lane]} = {final_across, mirror[lane]};
+          3'b100:  {next_u[lane], next_v[lane]} = {offset[lane], two_thirds};
+          3'b101:  {next_u[lane], next_v[lane]} = {rest[lane], offset[lane]};
+          default: {next_u[lane], next_v[lane]} = {two_thirds, rest[lane]};
+        endcase
       end
     end
   end
@@ -179,29 +203,8 @@ module tile_point (
       lane_u <= '0;
       lane_v <= '0;
     end else begin
-      for (int lane = 0; lane < 2; lane++) begin
-        if (shape_edge[lane]) begin
-          case ({shape_domain, shape_side})
-            3'b000:  begin lane_u[lane] <= ring_along[lane]; lane_v[lane] <= '0;               end
-            3'b001:  begin lane_u[lane] <= ONE;              lane_v[lane] <= ring_along[lane]; end
-            3'b010:  begin lane_u[lane] <= mirror[lane];     lane_v[lane] <= ONE;              end
-            3'b011:  begin lane_u[lane] <= '0;               lane_v[lane] <= mirror[lane];     end
-            3'b100:  begin lane_u[lane] <= ring_along[lane]; lane_v[lane] <= '0;               end
-            3'b101:  begin lane_u[lane] <= mirror[lane];     lane_v[lane] <= ring_along[lane]; end
-            default: begin lane_u[lane] <= '0;               lane_v[lane] <= mirror[lane];     end
-          endcase
-        end else begin
-          case ({shape_domain, shape_side})
-            3'b000:  begin lane_u[lane] <= ring_along[lane]; lane_v[lane] <= ring_across;      end
-            3'b001:  begin lane_u[lane] <= across_mirror;    lane_v[lane] <= ring_along[lane]; end
-            3'b010:  begin lane_u[lane] <= mirror[lane];     lane_v[lane] <= across_mirror;    end
-            3'b011:  begin lane_u[lane] <= ring_across;      lane_v[lane] <= mirror[lane];     end
-            3'b100:  begin lane_u[lane] <= offset[lane];     lane_v[lane] <= ring_third;       end
-            3'b101:  begin lane_u[lane] <= rest[lane];       lane_v[lane] <= offset[lane];     end
-            default: begin lane_u[lane] <= ring_third;       lane_v[lane] <= rest[lane];       end
-          endcase
-        end
-      end
+      lane_u <= next_u;
+      lane_v <= next_v;
     end
   end
 

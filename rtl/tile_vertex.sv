@@ -31,7 +31,7 @@ module tile_vertex
   input  logic                          step_outer_wrap,
   input  logic                          step_inner_wrap,
   input  logic                          step_backward,
-  input  logic                          step_inner_corner,
+  input  logic                          step_corner,
   input  logic [5:0]                    step_ring,
   input  logic [1:0]                    step_side,
   input  logic [6:0]                    step_i,
@@ -98,8 +98,9 @@ module tile_vertex
 
   // Candidate points in record order after the constant corner: the second
   // vertex of the first triangle, I[j], and the new vertex of the second
-  // triangle. At most two are new in one clock.
-  logic [2:0]      candidate_valid;
+  // triangle. At most two are new in one clock, so the third one always goes
+  // to a free lane.
+  logic [1:0]      candidate_valid;
   logic [2:0]      candidate_edge;
   logic [2:0]      candidate_corner;
   logic [2:0][6:0] candidate_step;
@@ -107,15 +108,14 @@ module tile_vertex
 
   assign candidate_valid[0] = step_outer_first ? fresh[OUTER_NEXT] : fresh[INNER_NEXT];
   assign candidate_valid[1] = fresh[INNER_FIRST];
-  assign candidate_valid[2] = step_pair & (step_outer_first ? fresh[INNER_NEXT] : fresh[OUTER_NEXT]);
 
   assign candidate_edge[0]  = step_outer_first;
   assign candidate_edge[1]  = 1'b0;
   assign candidate_edge[2]  = ~step_outer_first;
 
-  assign candidate_corner[0] = ~step_outer_first & step_inner_corner;
+  assign candidate_corner[0] = ~step_outer_first & step_corner;
   assign candidate_corner[1] = 1'b0;
-  assign candidate_corner[2] = step_outer_first & step_inner_corner;
+  assign candidate_corner[2] = step_outer_first & step_corner;
 
   assign candidate_step[0]  = step_outer_first ? step_i + 7'd1 : step_j + 7'd1;
   assign candidate_step[1]  = step_j;

@@ -46,7 +46,7 @@ module tile_walker
   output logic                   step_outer_wrap,
   output logic                   step_inner_wrap,
   output logic                   step_backward,
-  output logic                   step_inner_corner,
+  output logic                   step_corner,
   output logic [5:0]             step_ring,
   output logic [1:0]             step_side,
   output logic [6:0]             step_i,
@@ -191,10 +191,26 @@ module tile_walker
   assign pass_v         = inner_v - 6'd2;
   assign pass_innermost = (pass_u == 6'd0) | (pass_v == 6'd0);
 
+  always_comb begin
+    if (patch_domain) begin
+      pass_size = pass_innermost ? 9'd1 : 9'(3 * pass_u);
+    end else if (pass_innermost) begin
+      pass_size = 9'(pass_u) + 9'(pass_v) + 9'd1;
+    end else begin
+      pass_size = {9'(pass_u) + 9'(pass_v)} << 1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Balances
   // --------------------------------------------------------------------------
 
+  logic               side_start;
+  logic [6:0]         start_a;
+  logic [6:0]         start_b;
+  logic signed [9:0]  start_outer;
+  logic signed [9:0]  start_inner;
+  logic signed [9:0]  start_turn;
   logic signed [15:0] twice_a;
   logic signed [15:0] twice_b;
   logic signed [15:0] outer_then_outer;
@@ -203,23 +219,9 @@ module tile_walker
   logic signed [15:0] inner_then_inner;
   logic signed [15:0] pair_then_outer;
   logic signed [15:0] pair_then_inner;
-  logic [6:0]         start_a;
-  logic [6:0]         start_b;
-  logic signed [9:0]  start_balance;
-  logic signed [9:0]  start_outer;
-  logic signed [9:0]  start_inner;
-  logic signed [9:0]  start_turn;
 
-  assign twice_a          = 16'({length_a, 1'b0});
-  assign twice_b          = 16'({length_b, 1'b0});
-  assign outer_then_outer = balance_outer - twice_b;
-  assign outer_then_inner = balance_outer + twice_a;
-  assign inner_then_outer = balance_inner - twice_b;
-  assign inner_then_inner = balance_inner + twice_a;
-  assign pair_then_outer  = balance_outer + balance_turn;
-  assign pair_then_inner  = balance_inner + balance_turn;
+  assign side_start = setup_take | (walking & side_end);
 
-  // Side start: a - b, a - 3b, 3a - b and the turn 2a - 2b of a pair
   always_comb begin
     if (!walking) begin
       start_a = setup_edge_count[0];
@@ -233,23 +235,22 @@ module tile_walker
     end
   end
 
-  assign start_balance = 10'(start_a) - 10'(start_b);
-  assign start_outer   = 10'(start_a) - 10'(start_b) - 10'({start_b, 1'b0});
-  assign start_inner   = 10'({start_a, 1'b0}) + 10'(start_a) - 10'(start_b);
-  assign start_turn    = 10'({start_a, 1'b0}) - 10'({start_b, 1'b0});
+  // Side start: a - 3b, 3a - b and the turn 2a - 2b of a pair
+  assign start_outer = 10'(start_a) - 10'(start_b) - 10'({start_b, 1'b0});
+  assign start_inner = 10'({start_a, 1'b0}) + 10'(start_a) - 10'(start_b);
+  assign start_turn  = 10'({start_a, 1'b0}) - 10'({start_b, 1'b0});
 
-  always_comb begin
-    if (patch_domain) begin
-      pass_size = pass_innermost ? 9'd1 : 9'(3 * pass_u);
-    end else if (pass_innermost) begin
-      pass_size = 9'(pass_u) + 9'(pass_v) + 9'd1;
-    end else begin
-      pass_size = {9'(pass_u) + 9'(pass_v)} << 1;
-    end
-  end
+  assign twice_a          = 16'({length_a, 1'b0});
+  assign twice_b          = 16'({length_b, 1'b0});
+  assign outer_then_outer = balance_outer - twice_b;
+  assign outer_then_inner = balance_outer + twice_a;
+  assign inner_then_outer = balance_inner - twice_b;
+  assign inner_then_inner = balance_inner + twice_a;
+  assign pair_then_outer  = balance_outer + balance_turn;
+  assign pair_then_inner  = balance_inner + balance_turn;
 
   // --------------------------------------------------------------------------
-  // State update
+  // Side state
   // --------------------------------------------------------------------------
 
   logic walk_clk;
@@ -263,6 +264,70 @@ module tile_walker
 
   always_ff @(posedge walk_clk) begin
     if (reset) begin
+      length_a         <= '0;
+      length_b         <= '0;
+      i                <= '0;
+      j                <= '0;
+      rest_i           <= '0;
+      rest_j           <= '0;
+      outer_done       <= 1'b0;
+      outer_last       <= 1'b0;
+      inner_done       <= 1'b0;
+      inner_last       <= 1'b0;
+      balance_negative <= 1'b0;
+      balance_outer    <= '0;
+      balance_inner    <= '0;
+      balance_turn     <= '0;
+    end else if (side_start) begin
+      length_a         <= start_a;
+      length_b         <= start_b;
+      i                <= '0;
+      j                <= '0;
+      rest_i           <= start_a;
+      rest_j           <= start_b;
+      outer_done       <= (start_a == 7'd0);
+      outer_last       <= (start_a == 7'd1);
+      inner_done       <= (start_b == 7'd0);
+      inner_last       <= (start_b == 7'd1);
+      balance_negative <= (start_a < start_b);
+      balance_outer    <= 16'(start_outer);
+      balance_inner    <= 16'(start_inner);
+      balance_turn     <= 16'(start_turn);
+    end else if (walking) begin
+      i      <= i + 7'(advance_outer);
+      j      <= j + 7'(advance_inner);
+      rest_i <= rest_i - 7'(advance_outer);
+      rest_j <= rest_j - 7'(advance_inner);
+      if (advance_outer) begin
+        outer_done <= outer_last;
+        outer_last <= (rest_i == 7'd2);
+      end
+      if (advance_inner) begin
+        inner_done <= inner_last;
+        inner_last <= (rest_j == 7'd2);
+      end
+      if (pair) begin
+        balance_negative <= outer_then_inner[15];
+        balance_outer    <= pair_then_outer;
+        balance_inner    <= pair_then_inner;
+      end else if (outer_first) begin
+        balance_negative <= balance_outer[15];
+        balance_outer    <= outer_then_outer;
+        balance_inner    <= outer_then_inner;
+      end else begin
+        balance_negative <= balance_inner[15];
+        balance_outer    <= inner_then_outer;
+        balance_inner    <= inner_then_inner;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pass state
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge walk_clk) begin
+    if (reset) begin
       walking     <= 1'b0;
       first_patch <= 1'b0;
       first_pass  <= 1'b0;
@@ -270,20 +335,6 @@ module tile_walker
       last_pass   <= 1'b0;
       ring        <= '0;
       side        <= '0;
-      length_a    <= '0;
-      length_b    <= '0;
-      i           <= '0;
-      j           <= '0;
-      rest_i      <= '0;
-      rest_j      <= '0;
-      outer_done  <= 1'b0;
-      outer_last  <= 1'b0;
-      inner_done  <= 1'b0;
-      inner_last  <= 1'b0;
-      balance_negative <= 1'b0;
-      balance_outer <= '0;
-      balance_inner <= '0;
-      balance_turn  <= '0;
       outer_u     <= '0;
       outer_v     <= '0;
       inner_u     <= '0;
@@ -301,20 +352,6 @@ module tile_walker
       last_pass   <= (setup_inner_u_length == 6'd0) | (setup_inner_v_length == 6'd0);
       ring        <= '0;
       side        <= '0;
-      length_a    <= setup_edge_count[0];
-      length_b    <= {1'b0, setup_inner_u_length};
-      i           <= '0;
-      j           <= '0;
-      rest_i      <= setup_edge_count[0];
-      rest_j      <= {1'b0, setup_inner_u_length};
-      outer_done  <= (start_a == 7'd0);
-      outer_last  <= (start_a == 7'd1);
-      inner_done  <= (start_b == 7'd0);
-      inner_last  <= (start_b == 7'd1);
-      balance_negative <= start_balance[9];
-      balance_outer <= 16'(start_outer);
-      balance_inner <= 16'(start_inner);
-      balance_turn  <= 16'(start_turn);
       outer_u     <= '0;
       outer_v     <= '0;
       inner_u     <= setup_inner_u_length;
@@ -328,27 +365,13 @@ module tile_walker
       first_patch <= 1'b0;
       first_pass  <= 1'b0;
       if (side_end & last_side) begin
-        // Next pass: the inner ring becomes the outer one
+        // The inner ring becomes the outer one
         walking     <= ~last_pass;
         first_pass  <= 1'b1;
         outer_edge  <= 1'b0;
         last_pass   <= pass_innermost;
         ring        <= ring + 6'd1;
         side        <= '0;
-        length_a    <= {1'b0, inner_u};
-        length_b    <= {1'b0, pass_u};
-        i           <= '0;
-        j           <= '0;
-        rest_i      <= {1'b0, inner_u};
-        rest_j      <= {1'b0, pass_u};
-        outer_done  <= (start_a == 7'd0);
-        outer_last  <= (start_a == 7'd1);
-        inner_done  <= (start_b == 7'd0);
-        inner_last  <= (start_b == 7'd1);
-        balance_negative <= start_balance[9];
-        balance_outer <= 16'(start_outer);
-        balance_inner <= 16'(start_inner);
-        balance_turn  <= 16'(start_turn);
         outer_u     <= inner_u;
         outer_v     <= inner_v;
         inner_u     <= pass_u;
@@ -360,49 +383,9 @@ module tile_walker
         inner_size  <= pass_size;
       end else begin
         if (side_end) begin
-          side     <= next_side;
-          length_a <= next_a;
-          length_b <= next_b;
-          i        <= '0;
-          j        <= '0;
-          rest_i   <= next_a;
-          rest_j   <= next_b;
-          outer_done  <= (start_a == 7'd0);
-          outer_last  <= (start_a == 7'd1);
-          inner_done  <= (start_b == 7'd0);
-          inner_last  <= (start_b == 7'd1);
-          balance_negative <= start_balance[9];
-          balance_outer <= 16'(start_outer);
-          balance_inner <= 16'(start_inner);
-          balance_turn  <= 16'(start_turn);
-        end else begin
-          i       <= i + 7'(advance_outer);
-          j       <= j + 7'(advance_inner);
-          rest_i  <= rest_i - 7'(advance_outer);
-          rest_j  <= rest_j - 7'(advance_inner);
-          if (advance_outer) begin
-            outer_done <= outer_last;
-            outer_last <= (rest_i == 7'd2);
-          end
-          if (advance_inner) begin
-            inner_done <= inner_last;
-            inner_last <= (rest_j == 7'd2);
-          end
-          if (pair) begin
-            balance_negative <= outer_then_inner[15];
-            balance_outer <= pair_then_outer;
-            balance_inner <= pair_then_inner;
-          end else if (outer_first) begin
-            balance_negative <= balance_outer[15];
-            balance_outer <= outer_then_outer;
-            balance_inner <= outer_then_inner;
-          end else begin
-            balance_negative <= balance_inner[15];
-            balance_outer <= inner_then_outer;
-            balance_inner <= inner_then_inner;
-          end
+          side <= next_side;
         end
-        // The walk ends a closed ring back on its first point
+        // A closed ring ends back on its first point
         if (advance_outer) begin
           outer_index <= outer_wrap ? outer_base : outer_index + 13'd1;
         end
@@ -431,7 +414,7 @@ module tile_walker
       step_outer_wrap  <= 1'b0;
       step_inner_wrap  <= 1'b0;
       step_backward    <= 1'b0;
-      step_inner_corner <= 1'b0;
+      step_corner      <= 1'b0;
       step_ring        <= '0;
       step_side        <= '0;
       step_i           <= '0;
@@ -451,7 +434,7 @@ module tile_walker
       step_outer_wrap  <= outer_wrap;
       step_inner_wrap  <= inner_wrap;
       step_backward    <= backward;
-      step_inner_corner <= inner_last;
+      step_corner      <= inner_last;
       step_ring        <= ring;
       step_side        <= side;
       step_i           <= i;
