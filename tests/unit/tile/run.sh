@@ -36,7 +36,7 @@ for patches in "$cases"/*.patches.hex; do
   [ -f "$patches" ] || continue
   found=1
   name=$(basename "$patches" .patches.hex)
-  for mode in fast stress; do
+  for mode in fast stress reset; do
     log="$build/$name.$mode.log"
     "$build/obj/tile_tb" +case="$name" +dir="$cases" +mode="$mode" +seed="$seed" > "$log" 2>&1
     if grep -q "^PASS $name $mode" "$log"; then

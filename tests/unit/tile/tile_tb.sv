@@ -10,6 +10,7 @@ module tile_tb;
   localparam int MAX_RECORDS = 262144;
   localparam int MAX_STEPS   = 262144;
   localparam int TIMEOUT     = 2000000;
+  localparam int MAX_RESETS  = 4;
 
   // --------------------------------------------------------------------------
   // Clock, reset and tile
@@ -53,6 +54,7 @@ module tile_tb;
   logic [63:0]  record_memory [MAX_RECORDS];
   logic [W-1:0] expected      [MAX_STEPS];
   int           step_patch    [MAX_STEPS];
+  int           step_sequence [MAX_STEPS];
   int           sent_patch    [MAX_PATCHES];
   int           sent_count;
   int           expected_count;
@@ -64,6 +66,7 @@ module tile_tb;
   string        mode;
   int           seed;
   bit           stress;
+  bit           resets;
 
   function automatic logic [SLOT_WIDTH-1:0] slot_of(input logic [63:0] record);
     return {record[63:62], record[44:0]};
@@ -115,7 +118,8 @@ module tile_tb;
           second = (2 * j + 1 < count) ? slot_of(record_memory[record_at + 2 + 2 * j]) : '0;
           points -= (first[46:45] == 2'b01) + (second[46:45] == 2'b01);
           expected[expected_count]   = {13'(points), 4'(tag), j == steps - 1, 13'(j), second, first};
-          step_patch[expected_count] = position;
+          step_patch[expected_count]    = position;
+          step_sequence[expected_count] = sent_count - 1;
           expected_count++;
         end
         tag = (tag + 1) % 16;
@@ -131,16 +135,64 @@ module tile_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Reset control
+  // --------------------------------------------------------------------------
+
+  // The initial reset and, in reset mode, resets at random times. Steps seen
+  // from the reset until the tile has settled are ignored, and the stream
+  // restarts at the first patch that was not complete.
+  int cycle = 0;
+  int received_count = 0;
+  int reset_low = 5;
+  int settle = 0;
+  int next_reset = 0;
+  int reset_count = 0;
+  int resume_step = 0;
+  int resume_sequence = 0;
+  bit window = 1'b1;
+  bit restart = 1'b0;
+
+  always_ff @(posedge clk) begin
+    restart <= 1'b0;
+    if (reset_low > 0) begin
+      rst_n     <= 1'b0;
+      reset_low <= reset_low - 1;
+      window    <= 1'b1;
+      settle    <= 4;
+    end else begin
+      rst_n <= 1'b1;
+      if (settle > 0) begin
+        settle <= settle - 1;
+        if (settle == 1) begin
+          window     <= 1'b0;
+          restart    <= 1'b1;
+          next_reset <= cycle + $urandom_range(20, 1500);
+        end
+      end else if (resets && reset_count < MAX_RESETS && cycle >= next_reset
+                   && received_count < expected_count) begin
+        reset_low       <= $urandom_range(1, 4);
+        reset_count     <= reset_count + 1;
+        window          <= 1'b1;
+        resume_step     <= received_count - int'(expected[received_count][STEP_INDEX_LSB +: STEP_WIDTH]);
+        resume_sequence <= step_sequence[received_count - int'(expected[received_count][STEP_INDEX_LSB +: STEP_WIDTH])];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Patch driver
   // --------------------------------------------------------------------------
 
   int  next_patch = 0;
-  int  cycle = 0;
-  bit  running = 1'b0;
 
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
-    if (running) begin
+    if (window) begin
+      in_valid <= 1'b0;
+    end else if (restart) begin
+      next_patch <= resume_sequence;
+      in_valid   <= 1'b0;
+    end else begin
       if (in_valid && in_ready) begin
         next_patch <= next_patch + 1;
         in_valid   <= 1'b0;
@@ -164,12 +216,16 @@ module tile_tb;
   bit hold_seen = 1'b0;
   bit hold_acting = 1'b0;
   int errors = 0;
+  int slice_errors = 0;
 
   always_ff @(posedge clk) begin
     int returned;
     int received;
 
-    received = int'(step_valid[0]) + int'(step_valid[1]);
+    received = window ? 0 : int'(step_valid[0]) + int'(step_valid[1]);
+    if (window) begin
+      release_time.delete();
+    end
     for (int k = 0; k < received; k++) begin
       release_time.push_back(cycle + (stress ? $urandom_range(1, 12) : 1));
     end
@@ -178,25 +234,27 @@ module tile_tb;
       void'(release_time.pop_front());
       returned++;
     end
-    step_credit <= 2'(returned);
-    occupancy   <= occupancy + received - returned;
+    step_credit <= window ? 2'd0 : 2'(returned);
+    occupancy   <= window ? 0 : occupancy + received - returned;
     if (occupancy + received > FIFO_DEPTH) begin
       $display("ERROR %s: %0d steps outstanding at cycle %0d", case_name, occupancy + received, cycle);
-      errors <= errors + 1;
+      slice_errors <= slice_errors + 1;
     end
 
-    if (stress) begin
+    if (window) begin
+      step_hold <= 1'b0;
+    end else if (stress) begin
       if (step_hold) begin
         step_hold <= $urandom_range(3) != 0;
       end else begin
         step_hold <= $urandom_range(15) == 0;
       end
     end
-    hold_seen   <= step_hold;
-    hold_acting <= hold_seen;
-    if (hold_acting && step_valid != 2'b00) begin
+    hold_seen   <= step_hold & ~window;
+    hold_acting <= hold_seen & ~window;
+    if (hold_acting && !window && step_valid != 2'b00) begin
       $display("ERROR %s: step sent under hold at cycle %0d", case_name, cycle);
-      errors <= errors + 1;
+      slice_errors <= slice_errors + 1;
     end
   end
 
@@ -204,7 +262,6 @@ module tile_tb;
   // Step checker
   // --------------------------------------------------------------------------
 
-  int received_count = 0;
   int first_cycle [MAX_PATCHES];
   int last_cycle  [MAX_PATCHES];
   int start_cycle = 0;
@@ -236,6 +293,17 @@ module tile_tb;
   endtask
 
   always_ff @(posedge clk) begin
+    if (window) begin
+      received_count <= received_count;
+    end else if (restart) begin
+      received_count <= resume_step;
+    end else begin
+      check_clock();
+      received_count <= received_count + int'(step_valid[0]) + int'(step_valid[1]);
+    end
+  end
+
+  task automatic check_clock();
     if (step_valid == 2'b10) begin
       $display("ERROR %s: second step without the first at cycle %0d", case_name, cycle);
       errors++;
@@ -250,8 +318,7 @@ module tile_tb;
     if (step_valid[1]) begin
       check_step(step_data[2*W-1:W], received_count + 1);
     end
-    received_count <= received_count + int'(step_valid[0]) + int'(step_valid[1]);
-  end
+  endtask
 
   // --------------------------------------------------------------------------
   // Run
@@ -275,21 +342,22 @@ module tile_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    stress = (mode == "stress");
+    stress = (mode == "stress") || (mode == "reset");
+    resets = (mode == "reset");
     void'($urandom(seed));
     load_vectors();
 
-    repeat (5) @(posedge clk);
-    rst_n = 1'b1;
-    repeat (4) @(posedge clk);
+    while (window) begin
+      @(posedge clk);
+    end
     start_cycle = cycle;
-    running     = 1'b1;
 
     while (received_count < expected_count && cycle < TIMEOUT) begin
       @(posedge clk);
     end
     repeat (20) @(posedge clk);
 
+    errors        = errors + slice_errors;
     largest       = 0;
     largest_steps = 0;
     for (int p = 0; p < expected_count; p++) begin
@@ -300,9 +368,9 @@ module tile_tb;
     end
     span = last_cycle[largest] - first_cycle[largest] + 1;
     rate = real'(largest_steps) / real'(span);
-    $display("%s %s: patches %0d (culled %0d), steps %0d of %0d, errors %0d, clocks %0d",
+    $display("%s %s: patches %0d (culled %0d), steps %0d of %0d, errors %0d, clocks %0d, resets %0d",
              case_name, mode, patch_count, culled_count, received_count, expected_count,
-             errors, cycle - start_cycle);
+             errors, cycle - start_cycle, reset_count);
     $display("%s %s: clocks per patch %0.2f, largest patch %0d steps in %0d clocks, %0.3f steps per clock",
              case_name, mode, real'(last_cycle[sent_patch[sent_count - 1]] - start_cycle) / real'(sent_count),
              largest_steps, span, rate);
