@@ -326,7 +326,10 @@ module tess_tb_monitor
       if (armed && rec_valid)
         fail({"reset ports: rec_valid high in reset, at the ", reset_edge()});
       clear_state();
-      armed = 1;
+
+      // Judge the ports once the bench's own copy of the reset is known
+      if (cycle - pin_fall_cycle >= 3)
+        armed = 1;
     end else if (armed) begin
       if (stalled) begin
         if (!rec_valid)
