@@ -56,10 +56,10 @@ module tile_setup
 
   localparam logic [3:0] FIRST_ISSUE = 4'd1;
   localparam logic [3:0] LAST_ISSUE  = 4'd6;
-  localparam logic [3:0] RING_FIRST  = 4'd11;
-  localparam logic [3:0] RING_SECOND = 4'd12;
-  localparam logic [3:0] RING_THIRD  = 4'd13;
-  localparam logic [3:0] RING_FOURTH = 4'd14;
+  localparam logic [3:0] RING_FIRST  = 4'd12;
+  localparam logic [3:0] RING_SECOND = 4'd13;
+  localparam logic [3:0] RING_THIRD  = 4'd14;
+  localparam logic [3:0] RING_FOURTH = 4'd15;
 
   // --------------------------------------------------------------------------
   // Input register
@@ -113,8 +113,8 @@ module tile_setup
   // Sequencer
   // --------------------------------------------------------------------------
 
-  // Factors are issued in phases 1 to 6, their results land in phases 5 to
-  // 10 and the ring sizes follow in phases 11 to 14.
+  // Factors are issued in phases 1 to 6, their results land in phases 6 to
+  // 11 and the ring sizes follow in phases 12 to 15.
   assign start = input_held & (phase == 4'd0) & (~result_valid | result_take);
 
   always_ff @(posedge clk) begin
@@ -248,8 +248,33 @@ module tile_setup
   end
 
   // --------------------------------------------------------------------------
-  // Factor pipeline: interpolation multiply and rounding
+  // Factor pipeline: interpolation multiply in two halves
   // --------------------------------------------------------------------------
+
+  logic        half_valid;
+  logic [2:0]  half_index;
+  logic [6:0]  half_count;
+  logic [20:0] half_reciprocal;
+  logic [21:0] half_low;
+  logic [21:0] half_high;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      half_valid      <= 1'b0;
+      half_index      <= '0;
+      half_count      <= '0;
+      half_reciprocal <= '0;
+      half_low        <= '0;
+      half_high       <= '0;
+    end else begin
+      half_valid      <= second_valid;
+      half_index      <= second_index;
+      half_count      <= second_count;
+      half_reciprocal <= second_reciprocal;
+      half_low        <= 22'(second_drop * second_fraction[3:0]) + 22'd128;
+      half_high       <= 22'(second_drop * second_fraction[7:4]);
+    end
+  end
 
   logic        third_valid;
   logic [2:0]  third_index;
@@ -265,11 +290,11 @@ module tile_setup
       third_reciprocal <= '0;
       third_product    <= '0;
     end else begin
-      third_valid      <= second_valid;
-      third_index      <= second_index;
-      third_count      <= second_count;
-      third_reciprocal <= second_reciprocal;
-      third_product    <= 26'(second_drop * second_fraction) + 26'd128;
+      third_valid      <= half_valid;
+      third_index      <= half_index;
+      third_count      <= half_count;
+      third_reciprocal <= half_reciprocal;
+      third_product    <= 26'(half_low) + {half_high, 4'b0000};
     end
   end
 
