@@ -54,21 +54,21 @@ module tess_tb_monitor
   bit     armed;
 
   // Patches in arrival order, tag = arrival number mod 16
-  int     taken;
-  int     head;
-  int     head_offset;
-  int     sequence_patch [MAX_SEQUENCE];
-  longint first_beat_cycle [MAX_SEQUENCE];
-  longint last_beat_cycle [MAX_SEQUENCE];
+  int      taken;
+  int      head;
+  int      head_offset;
+  int      sequence_patch [MAX_SEQUENCE];
+  longint  first_beat_cycle [MAX_SEQUENCE];
+  longint  last_beat_cycle [MAX_SEQUENCE];
   realtime first_beat_ns [MAX_SEQUENCE];
   realtime last_beat_ns [MAX_SEQUENCE];
-  longint steps_before [MAX_SEQUENCE];
-  longint steps_after [MAX_SEQUENCE];
+  longint  steps_before [MAX_SEQUENCE];
+  longint  steps_after [MAX_SEQUENCE];
 
   // Port counts, in counter order of the register map
-  longint counts [NUM_COUNTERS];
-  longint steps_total;
-  int     patches_done;
+  longint  counts [NUM_COUNTERS];
+  longint  steps_total;
+  int      patches_done;
 
   // Hold check
   bit           stalled;

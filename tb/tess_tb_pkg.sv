@@ -8,8 +8,8 @@
 package tess_tb_pkg;
 
   // Capacity
-  localparam int MAX_PATCHES = 4096;
-  localparam int MAX_RECORDS = 1 << 19;
+  localparam int MAX_PATCHES  = 4096;
+  localparam int MAX_RECORDS  = 1 << 19;
   localparam int MAX_SEQUENCE = 16384;
   localparam int MAX_REPORTED = 4;
 
@@ -35,8 +35,8 @@ package tess_tb_pkg;
   int           num_patches;
 
   // Failures, counted by the check that names them before its colon
-  int     errors;
-  int     check_failures [string];
+  int      errors;
+  int      check_failures [string];
   realtime check_first_ns [string];
 
   function automatic string check_of(string message);
@@ -89,7 +89,7 @@ package tess_tb_pkg;
     return culled;
   endfunction
 
-  // Segment count of one factor (the specification, section 3.2)
+  // Segment count of one factor after clamping
   function automatic int segments(logic [15:0] factor, logic spacing, bit inner);
     int clamped;
     int count;
