@@ -55,7 +55,7 @@ module tile_stitcher
   // clock's records are worked out here and travel with the indices.
   logic [5:0]      candidate_valid;
   logic [5:0][2:0] place;
-  logic [3:0][5:0] pick;
+  logic [23:0]     pick;
   logic [2:0]      count;
   logic            second_lane;
   logic            third_lane;
@@ -80,7 +80,7 @@ module tile_stitcher
     count = place[5] + 3'(candidate_valid[5]);
     for (int slot = 0; slot < 4; slot++) begin
       for (int k = 0; k < 6; k++) begin
-        pick[slot][k] = candidate_valid[k] & (place[k] == 3'(slot));
+        pick[6*slot+k] = candidate_valid[k] & (place[k] == 3'(slot));
       end
     end
   end
@@ -91,7 +91,7 @@ module tile_stitcher
 
   logic [DELAY-1:0]                        delay_outer_first;
   logic [DELAY-1:0]                        delay_final;
-  logic [DELAY-1:0][3:0][5:0]              delay_pick;
+  logic [DELAY-1:0][23:0]                  delay_pick;
   logic [DELAY-1:0][2:0]                   delay_count;
   logic [DELAY-1:0][1:0]                   delay_lane;
   logic [DELAY-1:0][3:0][INDEX_WIDTH-1:0]  delay_index;
@@ -164,16 +164,21 @@ module tile_stitcher
                       ? triangle_slot(index[OUTER_NEXT], index[INNER_NEXT], index[INNER_FIRST])
                       : triangle_slot(index[OUTER_FIRST], index[OUTER_NEXT], index[INNER_NEXT]);
 
+  logic [23:0]                last_pick;
   logic [3:0][SLOT_WIDTH-1:0] packed_record;
   logic [3:0]                 packed_point;
+
+  assign last_pick = delay_pick[DELAY-1];
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       packed_record[slot] = '0;
       for (int k = 0; k < 6; k++) begin
-        packed_record[slot] = packed_record[slot] | ({SLOT_WIDTH{delay_pick[DELAY-1][slot][k]}} & candidate[k]);
+        if (last_pick[6*slot+k]) begin
+          packed_record[slot] = packed_record[slot] | candidate[k];
+        end
       end
-      packed_point[slot] = |(delay_pick[DELAY-1][slot] & 6'b010111);
+      packed_point[slot] = |(last_pick[6*slot +: 6] & 6'b010111);
     end
   end
 

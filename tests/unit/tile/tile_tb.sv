@@ -374,6 +374,8 @@ module tile_tb;
     $display("%s %s: clocks per patch %0.2f, largest patch %0d steps in %0d clocks, %0.3f steps per clock",
              case_name, mode, real'(last_cycle[sent_patch[sent_count - 1]] - start_cycle) / real'(sent_count),
              largest_steps, span, rate);
+    $display("%s %s: first step %0d clocks after the start",
+             case_name, mode, first_cycle[sent_patch[0]] - start_cycle);
     if (errors == 0 && received_count == expected_count) begin
       $display("PASS %s %s", case_name, mode);
     end else begin
