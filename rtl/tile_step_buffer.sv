@@ -52,12 +52,11 @@ module tile_step_buffer
   logic [DEPTH-1:0][W-1:0] entry;
   logic [1:0]              written;
   logic [1:0]              sent;
+  logic [2:0]              fill_next;
 
   // The stitcher may hand over two steps whenever two entries are free, so
   // the pipeline runs only while that holds. Advance is registered because
   // it enables every pipeline stage.
-  logic [2:0] fill_next;
-
   assign written   = advance ? 2'(steps_valid[0]) + 2'(steps_valid[1]) : 2'd0;
   assign fill_next = fill + 3'(written) - 3'(sent);
 
