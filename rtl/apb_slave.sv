@@ -85,37 +85,40 @@ module apb_slave (
   // --------------------------------------------------------------------------
 
   logic busy;
+  logic ready_register;
   logic access;
   logic start;
   logic held_clock;
 
-  assign access = apb_sel && apb_enable && !apb_ready;
+  // The internal reset gates the port
+  assign apb_ready = ready_register && reset_n;
+  assign access    = apb_sel && apb_enable && !ready_register;
   assign start  = access && !busy && !crossing_reset;
 
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
       busy           <= 1'b0;
       request_toggle <= 1'b0;
-      apb_ready      <= 1'b0;
+      ready_register <= 1'b0;
       apb_slverr     <= 1'b0;
       apb_rdata      <= '0;
     end else begin
-      apb_ready <= 1'b0;
+      ready_register <= 1'b0;
       if (crossing_reset) begin
         busy <= 1'b0;
         if (access) begin
-          apb_ready  <= 1'b1;
-          apb_slverr <= 1'b1;
-          apb_rdata  <= '0;
+          ready_register <= 1'b1;
+          apb_slverr     <= 1'b1;
+          apb_rdata      <= '0;
         end
       end else if (start) begin
         busy           <= 1'b1;
         request_toggle <= !request_toggle;
       end else if (busy && acknowledge_sync == request_toggle) begin
-        busy       <= 1'b0;
-        apb_ready  <= 1'b1;
-        apb_slverr <= response_error;
-        apb_rdata  <= response_rdata;
+        busy           <= 1'b0;
+        ready_register <= 1'b1;
+        apb_slverr     <= response_error;
+        apb_rdata      <= response_rdata;
       end
     end
   end

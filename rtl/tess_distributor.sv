@@ -27,6 +27,8 @@ module tess_distributor
   output logic                       assign_culled,
   input  logic                       release_valid,
   input  logic [2:0]                 release_slot,
+  input  logic                       culled_release_valid,
+  input  logic [2:0]                 culled_release_slot,
 
   // Status and counter events
   output logic                       patch_event,
@@ -36,7 +38,10 @@ module tess_distributor
   localparam int SLOTS = 8;
 
   logic                   patch_full;
+  logic                   ready_register;
+  logic [SLOTS-1:0]       slot_release;
   logic [PATCH_WIDTH-1:0] patch_word;
+  logic [TAG_WIDTH-1:0]   patch_tag;
   logic [TAG_WIDTH-1:0]   next_tag;
   logic [SLOTS-1:0]       slot_busy;
   logic [NUM_TILES-1:0]   offer_previous;
@@ -44,7 +49,6 @@ module tess_distributor
 
   logic                   patch_load;
   logic                   culled;
-  logic                   tag_free;
   logic [NUM_TILES-1:0]   eligible;
   logic                   tile_found;
   logic [2:0]             chosen_tile;
@@ -77,9 +81,10 @@ module tess_distributor
     end
   end
 
-  assign tag_free   = !slot_busy[next_tag[2:0]];
-  assign patch_move = patch_full && tag_free && (culled || tile_found);
-  assign patch_load = patch_valid && patch_ready;
+  // The internal reset gates the port, so no patch is taken in reset
+  assign patch_ready = ready_register && rst_n;
+  assign patch_load  = patch_valid && patch_ready;
+  assign patch_move = patch_full && (culled || tile_found);
 
   always_comb begin
     offer_now = '0;
@@ -89,23 +94,27 @@ module tess_distributor
   end
 
   // Ready look-ahead
-  // The tile-free flags lag the tiles by two clocks, so a tile offered a
-  // patch in the last three clocks is not counted on for the next clock.
+  // A patch is taken only with a free tag. The tile-free flags lag the
+  // tiles by two clocks, so a tile offered a patch in the last three clocks
+  // is not counted on for the next clock.
   assign full_next     = patch_load || (patch_full && !patch_move);
-  assign slot_next     = next_tag[2:0] + 3'(patch_move);
+  assign slot_next     = next_tag[2:0] + 3'(patch_load);
   assign eligible_next = tile_free & ~offer_now & ~handoff_valid & ~offer_previous;
-  assign move_next     = !slot_busy[slot_next] && (|eligible_next);
+  assign move_next     = |eligible_next;
 
   // Patch input register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      patch_full  <= 1'b0;
-      patch_ready <= 1'b0;
-      patch_event <= 1'b0;
+      patch_full     <= 1'b0;
+      ready_register <= 1'b0;
+      patch_event  <= 1'b0;
+      assign_valid <= 1'b0;
     end else begin
-      patch_full  <= full_next;
-      patch_ready <= !full_next || move_next;
-      patch_event <= patch_load;
+      patch_full     <= full_next;
+      ready_register <= (!slot_busy[slot_next] || slot_release[slot_next])
+                     && (!full_next || move_next);
+      patch_event  <= patch_load;
+      assign_valid <= patch_load;
     end
   end
 
@@ -118,21 +127,32 @@ module tess_distributor
 
   always_ff @(posedge word_clock) begin
     patch_word <= patch_data;
+    patch_tag  <= next_tag;
   end
 
+  assign assign_tag    = patch_tag;
+  assign assign_culled = culled;
+
   // Tag counter and slot use
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_release[s] = (release_valid && release_slot == 3'(s))
+                     || (culled_release_valid && culled_release_slot == 3'(s));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_tag  <= '0;
       slot_busy <= '0;
     end else begin
-      if (patch_move) begin
+      if (patch_load) begin
         next_tag <= next_tag + 1'b1;
       end
       for (int s = 0; s < SLOTS; s++) begin
-        if (patch_move && next_tag[2:0] == 3'(s)) begin
+        if (patch_load && next_tag[2:0] == 3'(s)) begin
           slot_busy[s] <= 1'b1;
-        end else if (release_valid && release_slot == 3'(s)) begin
+        end else if (slot_release[s]) begin
           slot_busy[s] <= 1'b0;
         end
       end
@@ -145,11 +165,9 @@ module tess_distributor
       handoff_valid  <= '0;
       offer_previous <= '0;
       last_tile      <= 3'(NUM_TILES - 1);
-      assign_valid   <= 1'b0;
     end else begin
       handoff_valid  <= offer_now;
       offer_previous <= handoff_valid;
-      assign_valid   <= patch_move;
       if (patch_move && !culled) begin
         last_tile <= chosen_tile;
       end
@@ -164,10 +182,8 @@ module tess_distributor
   );
 
   always_ff @(posedge handoff_clock) begin
-    handoff_data  <= patch_word;
-    handoff_tag   <= next_tag;
-    assign_tag    <= next_tag;
-    assign_culled <= culled;
+    handoff_data <= patch_word;
+    handoff_tag  <= patch_tag;
   end
 
   always_comb begin
@@ -180,5 +196,8 @@ module tess_distributor
   // Assertions
   a_ready_implies_room: assert property (@(posedge clk) disable iff (!rst_n)
     !patch_ready || !patch_full || patch_move);
+
+  a_tag_free_on_take: assert property (@(posedge clk) disable iff (!rst_n)
+    !patch_load || !slot_busy[next_tag[2:0]]);
 
 endmodule

@@ -23,6 +23,8 @@ module tess_drain
   input  logic                                  assign_culled,
   output logic                                  release_valid,
   output logic [2:0]                            release_slot,
+  output logic                                  culled_release_valid,
+  output logic [2:0]                            culled_release_slot,
 
   // Lane writes and last-step arrivals
   input  logic [NUM_LANES-1:0]                  lane_write_valid,
@@ -72,6 +74,7 @@ module tess_drain
   logic [SLOTS-1:0]                 last_seen;
 
   logic [2:0]            head_slot;
+  logic [2:0]            output_slot;
   logic [STEP_WIDTH-1:0] sent;
   logic [2:0]            pending;
   logic                  advance;
@@ -233,7 +236,7 @@ module tess_drain
       head_row_limit <= 12'd16;
       head_caught_up <= 1'b1;
       drain_backlog  <= 1'b0;
-      release_valid  <= 1'b0;
+      culled_release_valid <= 1'b0;
     end else begin
       if (advance) begin
         head_tag <= head_tag + 1'b1;
@@ -242,12 +245,22 @@ module tess_drain
       head_row_limit <= {1'b0, sent_next[STEP_WIDTH-1:2]} + 12'd16;
       head_caught_up <= !available;
       drain_backlog  <= available && !room;
-      release_valid  <= advance;
+      culled_release_valid <= release_culled;
     end
   end
 
+  // A slot is given a new tag only after the beat with rec_last is taken
   always_ff @(posedge clk) begin
-    release_slot <= head_slot;
+    culled_release_slot <= head_slot;
+    release_slot        <= output_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= rec_valid && rec_ready && rec_last;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -396,11 +409,16 @@ module tess_drain
     end
   end
 
+  logic output_valid;
+
+  // The internal reset gates the port, so no beat is offered in reset
+  assign rec_valid = output_valid && rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rec_valid <= 1'b0;
+      output_valid <= 1'b0;
     end else if (output_load) begin
-      rec_valid <= buffer_count != 2'd0;
+      output_valid <= buffer_count != 2'd0;
     end
   end
 
@@ -419,6 +437,7 @@ module tess_drain
     end
     rec_keep         <= head_keep;
     rec_last         <= head_last;
+    output_slot      <= head_patch[2:0];
     output_points    <= head_points;
     output_triangles <= head_triangles;
   end

@@ -97,13 +97,22 @@ module tess_slice
   logic [W-1:0]          odd_word;
   logic                  oldest_odd;
 
-  // Read ports as AND-OR over one-hot row selects
-  always_comb begin
+  // Row selects of the two read ports, registered one-hot so that the
+  // read sits at the start of the arbitration path
+  function automatic logic [BANK_DEPTH-1:0] odd_rows(input logic [3:0] pointer);
     for (int r = 0; r < BANK_DEPTH; r++) begin
-      odd_select[r]  = read_pointer[3:1] == 3'(r);
-      even_select[r] = read_pointer[0] ? (read_pointer[3:1] == 3'((r + BANK_DEPTH - 1) % BANK_DEPTH))
-                                       : (read_pointer[3:1] == 3'(r));
+      odd_rows[r] = pointer[3:1] == 3'(r);
     end
+  endfunction
+
+  function automatic logic [BANK_DEPTH-1:0] even_rows(input logic [3:0] pointer);
+    for (int r = 0; r < BANK_DEPTH; r++) begin
+      even_rows[r] = pointer[0] ? (pointer[3:1] == 3'((r + BANK_DEPTH - 1) % BANK_DEPTH))
+                                : (pointer[3:1] == 3'(r));
+    end
+  endfunction
+
+  always_comb begin
     even_word = '0;
     odd_word  = '0;
     for (int r = 0; r < BANK_DEPTH; r++) begin
@@ -112,7 +121,6 @@ module tess_slice
     end
   end
 
-  assign oldest_odd = read_pointer[0];
 
   // --------------------------------------------------------------------------
   // Lane requests
@@ -125,6 +133,8 @@ module tess_slice
   logic [W-1:HEAD_LSB] oldest;
   logic [W-1:HEAD_LSB] second;
   logic                oldest_valid;
+  logic                oldest_open;
+  logic                second_open;
   logic                second_valid;
   logic                second_same;
 
@@ -135,10 +145,8 @@ module tess_slice
   assign second_valid = fifo_count > 4'd1;
   assign second_same  = oldest[STEP_TAG_LSB +: TAG_WIDTH] == second[STEP_TAG_LSB +: TAG_WIDTH];
 
-  assign request_first  = oldest_valid
-                       && row_open(W'({oldest, HEAD_LSB'(0)}), head_tag, head_row_limit);
-  assign request_second = request_first && second_valid && second_same
-                       && row_open(W'({second, HEAD_LSB'(0)}), head_tag, head_row_limit);
+  assign request_first  = oldest_valid && oldest_open;
+  assign request_second = request_first && second_valid && second_same && second_open;
   assign request_lane   = oldest[STEP_INDEX_LSB +: 2];
   assign request_head   = oldest_valid && (oldest[STEP_TAG_LSB +: TAG_WIDTH] == head_tag);
   assign request_left   = oldest[STEP_LEFT_LSB +: STEP_WIDTH];
@@ -215,20 +223,71 @@ module tess_slice
     assign odd_bank[r]  = odd_entry;
   end
 
+  // Open-row flags
+  // Each entry records whether its queue row was free when it was written,
+  // and the oldest two are checked again every clock. A row only ever
+  // opens, so the flag of a stored step is never wrongly set.
+  logic [FIFO_DEPTH-1:0] entry_open;
+  logic                  even_open;
+  logic                  odd_open;
+  logic                  oldest_now_open;
+  logic                  second_now_open;
+
+  always_comb begin
+    even_open = 1'b0;
+    odd_open  = 1'b0;
+    for (int r = 0; r < BANK_DEPTH; r++) begin
+      even_open = even_open | (even_select[r] && entry_open[2*r]);
+      odd_open  = odd_open | (odd_select[r] && entry_open[2*r+1]);
+    end
+  end
+
+  assign oldest_open     = oldest_odd ? odd_open : even_open;
+  assign second_open     = oldest_odd ? even_open : odd_open;
+  assign oldest_now_open = row_open(W'({oldest, HEAD_LSB'(0)}), head_tag, head_row_limit);
+  assign second_now_open = row_open(W'({second, HEAD_LSB'(0)}), head_tag, head_row_limit);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_open <= '0;
+    end else begin
+      for (int e = 0; e < FIFO_DEPTH; e++) begin
+        if (entry_write[e]) begin
+          entry_open[e] <= row_open(e % 2 == 0 ? even_write_data : odd_write_data,
+                                    head_tag, head_row_limit);
+        end else if (e % 2 == 0 && even_select[e/2]) begin
+          entry_open[e] <= entry_open[e] || (oldest_odd ? second_now_open : oldest_now_open);
+        end else if (e % 2 == 1 && odd_select[e/2]) begin
+          entry_open[e] <= entry_open[e] || (oldest_odd ? oldest_now_open : second_now_open);
+        end
+      end
+    end
+  end
+
   function automatic logic [3:0] advance(input logic [3:0] pointer, input logic [1:0] count);
     logic [4:0] sum;
     sum = 5'(pointer) + 5'(count);
     return (sum >= 5'(FIFO_DEPTH)) ? 4'(sum - 5'(FIFO_DEPTH)) : sum[3:0];
   endfunction
 
+  logic [3:0] read_next;
+
+  assign read_next = advance(read_pointer, granted);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer  <= '0;
+      even_select   <= 5'b00001;
+      odd_select    <= 5'b00001;
+      oldest_odd    <= 1'b0;
       write_pointer <= '0;
       fifo_count    <= '0;
       step_credit   <= '0;
     end else begin
-      read_pointer  <= advance(read_pointer, granted);
+      read_pointer  <= read_next;
+      even_select   <= even_rows(read_next);
+      odd_select    <= odd_rows(read_next);
+      oldest_odd    <= read_next[0];
       write_pointer <= advance(write_pointer, push_count);
       fifo_count    <= waiting + 4'(push_count);
       step_credit   <= granted;

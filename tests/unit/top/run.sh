@@ -40,7 +40,7 @@ RUNS=(
 
 failed=0
 for run in "${RUNS[@]}"; do
-  log="$BUILD/$(echo "$run" | tr ' +=' '_--').log"
+  log="$BUILD/$(echo "$run" | sed 's/[ +=]/_/g').log"
   if timeout 600 "$BUILD/obj/sim" $run > "$log" 2>&1 && tail -n 5 "$log" | grep -q "TEST PASS"; then
     echo "PASS $run $(grep FIGURE "$log" || true)"
   else
