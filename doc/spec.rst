@@ -87,12 +87,14 @@ unsigned Q0.20. The reciprocal table holds ``T[m] = round(2^20 / m)`` for
    Spacing          Segment count ``n``                   Reciprocal ``R``
    ================ ===================================== ==========================================================
    integer          ``(F + 255) >> 8``                    ``T[n]``
-   fractional-even  ``((F + 511) >> 9) << 1``             ``T[m] - (((T[m] - T[m+1]) * x + 128) >> 8)``, ``m = F >> 8``, ``x = F & 255``
+   fractional-even  ``((F + 511) >> 9) << 1``             ``T[m] - (((T[m] - T[m+1]) * x + 255) >> 8)``, ``m = F >> 8``, ``x = F & 255``
    ================ ===================================== ==========================================================
 
 For fractional-even spacing ``R`` is a linear interpolation of ``1/F`` between
-the integers on either side. When ``x`` is zero the table entry is used
-directly, so ``T[65]`` is never read.
+the integers on either side, with the step rounded up so that ``R`` errs
+low. A rounded step would let the two middle segments of factors just above
+an even integer (for example 0x3801) round to zero length. When ``x`` is zero
+the table entry is used directly, so ``T[65]`` is never read.
 
 The inner segment counts are rounded up to an even number (``n + (n & 1)``)
 before ``R`` is looked up, so that the innermost ring closes on a point or a
@@ -237,8 +239,12 @@ below, starting at ``i = j = 0``, until ``i = a`` and ``j = b``.
 * Otherwise the inner ring advances. This emits the triangle
   ``(O[i], I[j+1], I[j])`` and increments ``j``.
 
-Every triangle is counter-clockwise in (u, v). A side gives ``a + b``
-triangles.
+Every triangle is counter-clockwise in (u, v), and the position function is
+strictly increasing for every factor. A side gives ``a + b`` triangles. At
+the coordinate resolution, three fractional-even triangle inner factors
+(0x3201, 0x3801 and 0x3E01) put the innermost ring's side points on the
+centre point, so two triangles at the centre have zero area. No other factor
+gives a zero-area triangle.
 
 3.7 Record order
 ----------------

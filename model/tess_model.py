@@ -92,7 +92,7 @@ def reciprocal(factor, spacing, count):
     if fraction == 0:
         return RECIPROCAL[whole]
     step = RECIPROCAL[whole] - RECIPROCAL[whole + 1]
-    return RECIPROCAL[whole] - ((step * fraction + 128) >> 8)
+    return RECIPROCAL[whole] - ((step * fraction + 255) >> 8)
 
 
 class Subdivision:

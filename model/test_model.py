@@ -341,54 +341,32 @@ def test_steps():
 # Rounding exceptions of the specification
 # ----------------------------------------------------------------------------
 
-# Fractional-even factors whose middle segment rounds to zero length
-ROUNDING_FACTORS = [0x3801, 0x3E01]
-
 # Fractional-even triangle inner factors whose centre ring rounds flat
-CENTRE_FACTORS = [0x2801, 0x2A01, 0x3201, 0x3401, 0x3601, 0x3A01, 0x3C01, 0x3E02]
-
-
-def rounding_slivers(word):
-    triangle = (word >> 96) & 1
-    fractional = (word >> 97) & 1
-    inner = (word >> 64) & 0xFFFF
-    return 3 if triangle and fractional and inner in ROUNDING_FACTORS else 0
+CENTRE_FACTORS = [0x3201, 0x3801, 0x3E01]
 
 
 def test_position_rounding():
-    flat = []
     for spacing in (0, 1):
         for factor in range(1, 16385):
             subdivision = model.Subdivision(factor, spacing, False)
             positions = [subdivision.position(k) for k in range(subdivision.count + 1)]
             steps = [b - a for a, b in zip(positions, positions[1:])]
-            assert min(steps) >= 0 and positions[0] == 0 and positions[-1] == ONE
-            if min(steps) == 0:
-                flat.append((spacing, factor))
-    assert flat == [(1, factor) for factor in ROUNDING_FACTORS]
+            assert min(steps) > 0, f"factor {factor:#06x} spacing {spacing}"
+            assert positions[0] == 0 and positions[-1] == ONE
 
 
 def test_rounding_exceptions():
-    for factor in ROUNDING_FACTORS:
-        for inners in ([factor] * 2, [factor, 0x200], [0x200, factor]):
-            word = patch([factor] * 4, inners, 0, 1)
-            degenerate = []
-            assert not check_all(word, degenerate)
-            assert degenerate
-            DEGENERATE[word] = len(degenerate)
-        word = patch([0x200] * 3, [factor], 1, 1)
-        degenerate = []
-        problems = check_all(word, degenerate)
-        assert len(problems) == rounding_slivers(word)
-        assert all("clockwise" in problem for problem in problems)
-        DEGENERATE[word] = len(degenerate)
-        print(f"clockwise slivers in {word:032x}: {problems}")
     for factor in CENTRE_FACTORS:
         word = patch([0x200] * 3, [factor], 1, 1)
         degenerate = []
         assert not check_all(word, degenerate)
         assert len(degenerate) == 2
         DEGENERATE[word] = len(degenerate)
+    for factor in (0x3200, 0x3202, 0x3800, 0x3E00, 0x3E02):
+        word = patch([0x200] * 3, [factor], 1, 1)
+        degenerate = []
+        assert not check_all(word, degenerate)
+        assert not degenerate, f"{factor:#06x}"
 
 
 # ----------------------------------------------------------------------------
@@ -571,8 +549,6 @@ def check_case(patches, lines):
             continue
         domain = (word >> 96) & 1
         orientation = check_orientation(stream, [])
-        if len(orientation) == rounding_slivers(word):
-            orientation = []
         problems += [f"patch {number}: {problem}" for problem in
                      check_format(stream) + check_order(stream) + orientation
                      + check_cover(stream, domain) + check_counts(stream, word)]

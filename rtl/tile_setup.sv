@@ -271,7 +271,7 @@ module tile_setup
       half_index      <= second_index;
       half_count      <= second_count;
       half_reciprocal <= second_reciprocal;
-      half_low        <= 22'(second_drop * second_fraction[3:0]) + 22'd128;
+      half_low        <= 22'(second_drop * second_fraction[3:0]) + 22'd255;
       half_high       <= 22'(second_drop * second_fraction[7:4]);
     end
   end
