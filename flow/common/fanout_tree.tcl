@@ -3,14 +3,6 @@
 # Placed buffer tree for a high-fanout net
 # ============================================================================
 
-# fanout_tree -net NAME ?-leaf_cell CELL? ?-trunk_cell CELL? ?-bin MICRONS?
-#
-# Builds a three-level tree on a placed net such as scan_en: one leaf
-# buffer for the sinks in each square bin, one trunk buffer for the leaves
-# in each bin four times larger, and one root buffer beside the driver.
-# repair_design alone chains buffers along the net, which costs a 3,000-pin
-# enable several hundred picoseconds. Returns the number of buffers added.
-
 proc fanout_tree_bins {pins size} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set step [expr {round($size * $dbu)}]
@@ -55,6 +47,9 @@ proc fanout_tree_level {net_name sinks size cell prefix} {
   return $inputs
 }
 
+# Leaves serve square bins of sinks, trunks bins four times as wide, and
+# one root sits at the driver. repair_design alone strings buffers along
+# such a net, which cost a 3,000-pin enable more than 300 ps.
 proc fanout_tree {args} {
   array set option {-net "" -leaf_cell BUFx4_ASAP7_75t_L -trunk_cell BUFx12f_ASAP7_75t_L -bin 8.0}
   array set option $args

@@ -3,16 +3,6 @@
 # Stitch placed scan flops into balanced chains by location
 # ============================================================================
 
-# scan_flops ?PATTERN?
-#   Placed instances whose master matches PATTERN (default SDFH*).
-#
-# scan_stitch -flops INSTS -inputs PORTS -outputs PORTS ?-band MICRONS?
-#   Orders the flops along a serpentine through horizontal bands, cuts the
-#   order into as many runs of equal length as there are input ports, and
-#   chains each run from its input port through SI and QN to its output
-#   port. A constant that drives an output port is disconnected, and its tie
-#   cell removed once it drives nothing. Returns the chain lengths.
-
 proc scan_flops {{pattern SDFH*}} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -38,6 +28,9 @@ proc scan_port_net {block name} {
   return $net
 }
 
+# Chains are cut from one serpentine through horizontal bands, so each
+# chain stays local and all differ in length by one flop at most. The RTL
+# ties the scan outputs low, and those ties are taken off.
 proc scan_stitch {args} {
   array set option {-flops {} -inputs {} -outputs {} -band 5.0}
   array set option $args

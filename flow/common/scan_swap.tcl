@@ -3,14 +3,9 @@
 # Replace plain flops with scan flops by odb
 # ============================================================================
 
-# scan_swap ?-flops PATTERN? ?-scan_cell NAME? ?-exclude {GLOB ...}? ?-enable PORT?
-#
-# Every instance whose master matches -flops is rebuilt as -scan_cell of the
-# same threshold voltage, under the same name, with D, CLK and QN kept and SE
-# on the enable port's net. SI stays open for the stitch. Instances whose
-# names match an -exclude glob (synchronizers) are left alone. Returns the
-# number of flops swapped.
-
+# The scan cell has other pins than the flop, so swapMaster refuses it. Each
+# flop is rebuilt under its own name with the same threshold voltage, and SI
+# stays open for the stitch. Synchronizers are kept out by -exclude globs.
 proc scan_swap {args} {
   array set option {-flops DFFHQN* -scan_cell SDFHx1 -exclude {} -enable scan_en}
   array set option $args

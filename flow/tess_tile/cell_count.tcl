@@ -3,10 +3,8 @@
 # Instance counts by kind and threshold voltage
 # ============================================================================
 
-# Reads TILE_COUNT_DB, writes TILE_COUNT_REPORT and fails when SLVT cells
-# exceed the specification's 25% of the instances. Taps and end caps are
-# physical cells and are counted apart.
-
+# The specification's SLVT limit, in percent of the instances. Taps and end
+# caps are counted apart.
 set slvt_limit 25.0
 
 read_db $::env(TILE_COUNT_DB)

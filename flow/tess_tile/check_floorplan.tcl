@@ -3,9 +3,9 @@
 # Placed tile held to its floorplan and scan targets
 # ============================================================================
 
-# Reads TILE_CHECK_DB (the placed database unless given) and the flow's
-# TILE_TOP_LAYER, prints one line for each check and exits non-zero when
-# any fails or cannot be judged.
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
 
 set target_util    58.0
 set util_tolerance 5.0

@@ -47,9 +47,17 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set rpt $::env(TILE_REPORTS)/place_timing.rpt
 report_worst_slack -max                                    > $rpt
 report_tns                                                 >> $rpt
+report_worst_slack -min                                    >> $rpt
 report_checks -path_delay max -group_path_count 20 -format end >> $rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $rpt
-report_checks -path_delay min -group_path_count 5          >> $rpt
+
+# The scan_en tree ends on every flop, so register, input and output paths
+# are listed apart to show the RTL's own worst paths.
+set registers [all_registers]
+report_checks -path_delay max -from $registers -to $registers -group_path_count 20 -format end >> $rpt
+report_checks -path_delay max -from $registers -to $registers -group_path_count 3  >> $rpt
+report_checks -path_delay max -from [all_inputs] -to $registers -group_path_count 10 -format end >> $rpt
+report_checks -path_delay max -from $registers -to [all_outputs] -group_path_count 10 -format end >> $rpt
 puts [exec head -40 $rpt]
 
 tile_save 7_place

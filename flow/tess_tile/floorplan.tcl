@@ -14,15 +14,25 @@ set dbu   [$block getDbUnitsPerMicron]
 # Area budget
 # ----------------------------------------------------------------------------
 
+# Timing-driven placement strips the buffers that ABC inserts (about 200 um2
+# of them), and at this clock repair then adds only a few percent, so the
+# area is counted without them and grows by the low end of the usual 8 to
+# 24%. With the whole synthesized area and 16% the placed L came out at 48%.
 set scan_cell    SDFHx1_ASAP7_75t_L
 set target_util  0.58
-set repair_share 1.16
+set repair_share 1.08
 
-set synth_area 0.0
-set flops      0
+set synth_area  0.0
+set buffer_area 0.0
+set flops       0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set synth_area [expr {$synth_area + [$master getArea] / double($dbu * $dbu)}]
+  set area [expr {[$master getArea] / double($dbu * $dbu)}]
+  if {[string match BUF* [$master getName]]} {
+    set buffer_area [expr {$buffer_area + $area}]
+    continue
+  }
+  set synth_area [expr {$synth_area + $area}]
   if {[string match DFFHQN* [$master getName]]} { incr flops }
 }
 set scan_master [[ord::get_db] findMaster $scan_cell]
@@ -192,7 +202,8 @@ foreach row [$block getRows] {
   set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
 }
 set report [open $::env(TILE_REPORTS)/floorplan.rpt w]
-puts $report [format "%-28s %10.1f um2" "synthesized cell area"       $synth_area]
+puts $report [format "%-28s %10.1f um2" "synthesized buffers"         $buffer_area]
+puts $report [format "%-28s %10.1f um2" "synthesized, no buffers"     $synth_area]
 puts $report [format "%-28s %10d"        "flops to swap"               $flops]
 puts $report [format "%-28s %10.1f um2" "area with scan flops"        $scan_area]
 puts $report [format "%-28s %10.1f um2" "expected placed area"        $placed_area]

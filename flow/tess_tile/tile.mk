@@ -75,8 +75,12 @@ $(TILE_DB)/5_global_place.odb: $(TILE_DB)/4_grid.odb $(TILE_DIR)/global_place.tc
 $(TILE_DB)/6_scan_stitch.odb: $(TILE_DB)/5_global_place.odb $(TILE_DIR)/scan_stitch.tcl $(COMMON_DIR)/scan_stitch.tcl $(COMMON_DIR)/fanout_tree.tcl
 	$(TILE_OPENROAD) $(TILE_DIR)/scan_stitch.tcl 2>&1 | tee $(TILE_LOGS)/6_scan_stitch.log; test $${PIPESTATUS[0]} -eq 0
 
-$(TILE_DB)/7_place.odb: $(TILE_DB)/6_scan_stitch.odb $(TILE_DIR)/detail_place.tcl
+$(TILE_DB)/7_place.odb: $(TILE_DB)/6_scan_stitch.odb $(TILE_DIR)/detail_place.tcl $(TILE_DIR)/cell_count.tcl
 	$(TILE_OPENROAD) $(TILE_DIR)/detail_place.tcl 2>&1 | tee $(TILE_LOGS)/7_place.log; test $${PIPESTATUS[0]} -eq 0
+	TILE_COUNT_DB=$(TILE_RESULTS)/1_synth.odb TILE_COUNT_REPORT=$(TILE_REPORTS)/cells_synth.rpt \
+	  openroad -no_init -no_splash -exit $(TILE_DIR)/cell_count.tcl
+	TILE_COUNT_DB=$@ TILE_COUNT_REPORT=$(TILE_REPORTS)/cells_placed.rpt \
+	  openroad -no_init -no_splash -exit $(TILE_DIR)/cell_count.tcl
 
 $(TILE_VIEWS)/tess_tile.lef: $(TILE_DB)/7_place.odb $(TILE_DIR)/views.tcl
 	export TILE_VIEW_CORNER=SS; $(TILE_OPENROAD) $(TILE_DIR)/views.tcl 2>&1 | tee $(TILE_LOGS)/8_views_ss.log; test $${PIPESTATUS[0]} -eq 0

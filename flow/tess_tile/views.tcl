@@ -3,9 +3,8 @@
 # Abstract LEF and Liberty model of the placed tile
 # ============================================================================
 
-# TILE_VIEW_CORNER selects the Liberty corner (SS or FF). Each corner is
-# written in a session of its own, because with several corners loaded the
-# fast model takes the slow clock-to-output.
+# One corner a session, because with several loaded the fast model takes
+# the slow clock-to-output.
 
 set corner $::env(TILE_VIEW_CORNER)
 set views  $::env(TILE_VIEWS)
@@ -50,7 +49,7 @@ write_timing_model -library_name tess_tile_$name -cell_name tess_tile $views/tes
 # Abstract
 # ----------------------------------------------------------------------------
 
-if {$corner ne "SS"} return
+if {$corner ne "SS"} { exit }
 
 # The notch's routing obstructions only keep the tile's own router out, and
 # are dropped here so that the abstract leaves the notch free.
