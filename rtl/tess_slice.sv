@@ -135,6 +135,7 @@ module tess_slice
   logic                oldest_valid;
   logic                oldest_open;
   logic                second_open;
+  logic                oldest_head;
   logic                second_valid;
   logic                second_same;
 
@@ -143,12 +144,12 @@ module tess_slice
 
   assign oldest_valid = fifo_count != 4'd0;
   assign second_valid = fifo_count > 4'd1;
-  assign second_same  = oldest[STEP_TAG_LSB +: TAG_WIDTH] == second[STEP_TAG_LSB +: TAG_WIDTH];
+  assign second_same  = !oldest[STEP_LAST_BIT];
 
   assign request_first  = oldest_valid && oldest_open;
   assign request_second = request_first && second_valid && second_same && second_open;
   assign request_lane   = oldest[STEP_INDEX_LSB +: 2];
-  assign request_head   = oldest_valid && (oldest[STEP_TAG_LSB +: TAG_WIDTH] == head_tag);
+  assign request_head   = oldest_valid && oldest_head;
   assign request_left   = oldest[STEP_LEFT_LSB +: STEP_WIDTH];
 
   // Pocket multiplexers
@@ -230,19 +231,27 @@ module tess_slice
   logic [FIFO_DEPTH-1:0] entry_open;
   logic                  even_open;
   logic                  odd_open;
+  logic [FIFO_DEPTH-1:0] entry_head;
+  logic                  even_head;
+  logic                  odd_head;
   logic                  oldest_now_open;
   logic                  second_now_open;
 
   always_comb begin
     even_open = 1'b0;
     odd_open  = 1'b0;
+    even_head = 1'b0;
+    odd_head  = 1'b0;
     for (int r = 0; r < BANK_DEPTH; r++) begin
       even_open = even_open | (even_select[r] && entry_open[2*r]);
       odd_open  = odd_open | (odd_select[r] && entry_open[2*r+1]);
+      even_head = even_head | (even_select[r] && entry_head[2*r]);
+      odd_head  = odd_head | (odd_select[r] && entry_head[2*r+1]);
     end
   end
 
   assign oldest_open     = oldest_odd ? odd_open : even_open;
+  assign oldest_head     = oldest_odd ? odd_head : even_head;
   assign second_open     = oldest_odd ? even_open : odd_open;
   assign oldest_now_open = row_open(W'({oldest, HEAD_LSB'(0)}), head_tag, head_row_limit);
   assign second_now_open = row_open(W'({second, HEAD_LSB'(0)}), head_tag, head_row_limit);
@@ -260,6 +269,22 @@ module tess_slice
         end else if (e % 2 == 1 && odd_select[e/2]) begin
           entry_open[e] <= entry_open[e] || (oldest_odd ? oldest_now_open : second_now_open);
         end
+      end
+    end
+  end
+
+  // Head flags, compared a clock ahead so that the head priority is read
+  // straight from a register. They lag a head change by one clock, when the
+  // old head has no step left in any FIFO.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_head <= '0;
+    end else begin
+      for (int r = 0; r < BANK_DEPTH; r++) begin
+        entry_head[2*r]   <= (entry_write[2*r] ? even_write_data[STEP_TAG_LSB +: TAG_WIDTH]
+                                               : even_bank[r][STEP_TAG_LSB +: TAG_WIDTH]) == head_tag;
+        entry_head[2*r+1] <= (entry_write[2*r+1] ? odd_write_data[STEP_TAG_LSB +: TAG_WIDTH]
+                                                 : odd_bank[r][STEP_TAG_LSB +: TAG_WIDTH]) == head_tag;
       end
     end
   end
