@@ -61,3 +61,17 @@ report_checks -path_delay max -from $registers -to [all_outputs] -group_path_cou
 puts [exec head -40 $rpt]
 
 tile_save 7_place
+
+# ----------------------------------------------------------------------------
+# Shift mode
+# ----------------------------------------------------------------------------
+
+# The shift SDC sets every value that the functional one does, so reading it
+# on top replaces the functional constraints.
+tile_read_sdc $::env(TILE_SHIFT_SDC)
+tile_check_setup
+set rpt $::env(TILE_REPORTS)/place_timing_shift.rpt
+report_worst_slack -max > $rpt
+report_worst_slack -min >> $rpt
+report_checks -path_delay max -group_path_count 5 -format end >> $rpt
+puts [exec cat $rpt]

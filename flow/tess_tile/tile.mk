@@ -20,8 +20,6 @@ TILE_VIEWS   := $(TILE_WORK)/views
 ASAP7_DIR    := $(FLOW_HOME)/platforms/asap7
 TILE_VTS     := L R SL
 
-export TILE_TECH_LEF := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
-export TILE_CELL_LEF := $(foreach vt,$(TILE_VTS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 tile_libs = $(foreach vt,$(TILE_VTS), \
               $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
               $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
