@@ -115,17 +115,14 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 # Pins
 # ----------------------------------------------------------------------------
 
-# Every signal pin lies on the two edges of the L that face the notch. They
-# are laid out along one path from the right end of the notch's upper edge,
-# round the inner corner and down its left edge to the spine. The step port
-# and its credit and hold inputs come first, so they meet the slice at the
-# inner corner. The clock follows, then the patch port, then reset and scan
-# at the spine.
-set groups {
-  {step_hold step_credit step_valid step_data}
-  {clk}
-  {in_ready in_valid in_tag in_data}
-  {rst_n scan_en scan_in scan_out}
+# Every signal pin lies on the two edges of the L that face the notch, where
+# the slice sits. The step port runs out along the notch's upper edge from
+# the inner corner, its hold, credit and valid bits first, so the slice's
+# FIFO meets it there. The clock comes down the left edge from the same
+# corner, then the patch port, with reset and scan last, next to the spine.
+set edges {
+  upper {{step_hold step_credit step_valid step_data}}
+  left  {{clk} {in_ready in_valid in_tag in_data} {rst_n scan_en scan_in scan_out}}
 }
 
 proc bit_order {a b} {
@@ -136,60 +133,67 @@ proc bit_order {a b} {
   return [expr {$bit_a - $bit_b}]
 }
 
-set placed {}
-set ordered {}
-foreach group $groups {
-  foreach base $group {
-    set bits {}
-    foreach bterm [$block getBTerms] {
-      if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
-      set name [$bterm getName]
-      if {[regexp {^([^\[]+)} $name -> stem] && $stem eq $base} { lappend bits $name }
-    }
-    if {![llength $bits]} { error "no port matches $base" }
-    foreach name [lsort -command bit_order $bits] {
-      lappend ordered $name
-      dict set placed $name 1
-    }
+proc port_bits {block base} {
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[regexp {^([^\[]+)} [$bterm getName] -> stem] && $stem eq $base} { lappend bits [$bterm getName] }
   }
+  if {![llength $bits]} { error "no port matches $base" }
+  return [lsort -command bit_order $bits]
 }
-foreach bterm [$block getBTerms] {
-  if {![dict exists $placed [$bterm getName]] && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
-    error "port [$bterm getName] belongs to no pin group"
-  }
-}
-
-# Positions along the path, clear of the corners by one micron.
-set clear      1.0
-set top_run    [expr {$width - $notch_w - 2 * $clear}]
-set side_run   [expr {$notch_h - 2 * $clear}]
-set pitch      [expr {($top_run + $side_run) / [llength $ordered]}]
-set pin_length 0.288
 
 proc snap {value offset pitch} {
   return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
 }
 
-set along [expr {$pitch / 2}]
-foreach name $ordered {
-  set bterm [$block findBTerm $name]
-  set pin [odb::dbBPin_create $bterm]
-  if {$along < $top_run} {
-    # Upper edge of the notch: M3, reached from below
-    set x [snap [expr {$width - $clear - $along}] 0.009 0.036]
-    set box [list [expr {$x - 0.009}] $notch_h [expr {$x + 0.009}] [expr {$notch_h + $pin_length}]]
-    set layer M3
-  } else {
-    # Left edge of the notch: M4, reached from the right
-    set y [snap [expr {$notch_h - $clear - ($along - $top_run)}] 0.012 0.048]
-    set box [list [expr {$notch_w - $pin_length}] [expr {$y - 0.012}] $notch_w [expr {$y + 0.012}]]
-    set layer M4
+# Pins keep one micron from either end of an edge.
+set clear      1.0
+set pin_length 0.288
+set placed     [dict create]
+dict for {edge groups} $edges {
+  set ordered {}
+  foreach group $groups {
+    foreach base $group {
+      foreach name [port_bits $block $base] {
+        lappend ordered $name
+        dict set placed $name $edge
+      }
+    }
   }
-  lassign $box x1 y1 x2 y2
-  odb::dbBox_create $pin [$tech findLayer $layer] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
-  $pin setPlacementStatus FIRM
-  set along [expr {$along + $pitch}]
+  if {$edge eq "upper"} {
+    set run [expr {$width - $notch_w - 2 * $clear}]
+  } else {
+    set run [expr {$notch_h - 2 * $clear}]
+  }
+  set pitch [expr {$run / [llength $ordered]}]
+  dict set pitches $edge $pitch
+
+  set along [expr {$clear + $pitch / 2}]
+  foreach name $ordered {
+    set pin [odb::dbBPin_create [$block findBTerm $name]]
+    if {$edge eq "upper"} {
+      # M3, reached from the notch below
+      set x [snap [expr {$notch_w + $along}] 0.009 0.036]
+      set box [list [expr {$x - 0.009}] $notch_h [expr {$x + 0.009}] [expr {$notch_h + $pin_length}]]
+      set layer M3
+    } else {
+      # M4, reached from the notch to the right
+      set y [snap [expr {$notch_h - $along}] 0.012 0.048]
+      set box [list [expr {$notch_w - $pin_length}] [expr {$y - 0.012}] $notch_w [expr {$y + 0.012}]]
+      set layer M4
+    }
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $pin [$tech findLayer $layer] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    $pin setPlacementStatus FIRM
+    set along [expr {$along + $pitch}]
+  }
+}
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![dict exists $placed [$bterm getName]]} { error "port [$bterm getName] belongs to no pin group" }
 }
 
 # ----------------------------------------------------------------------------
@@ -212,7 +216,8 @@ puts $report [format "%-28s %10.3f x %.3f um" "notch"                 $notch_w $
 puts $report [format "%-28s %10.3f"      "aspect ratio"                [expr {$height / $width}]]
 puts $report [format "%-28s %10.1f um2" "row area of the L"           $row_area]
 puts $report [format "%-28s %10.1f %%"   "expected placed utilization" [expr {100 * $placed_area / $row_area}]]
-puts $report [format "%-28s %10.3f um"   "pin pitch"                   $pitch]
+puts $report [format "%-28s %10.3f um"   "pin pitch, upper edge"       [dict get $pitches upper]]
+puts $report [format "%-28s %10.3f um"   "pin pitch, left edge"        [dict get $pitches left]]
 close $report
 puts [exec cat $::env(TILE_REPORTS)/floorplan.rpt]
 
