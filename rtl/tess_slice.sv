@@ -54,7 +54,7 @@ module tess_slice
   localparam int TAG_QUEUE  = 8;
 
   // --------------------------------------------------------------------------
-  // Step word fields
+  // Queue row check
   // --------------------------------------------------------------------------
 
   // A step may be written only while its queue row is free
@@ -83,6 +83,7 @@ module tess_slice
   logic [3:0]   write_pointer;
   logic [3:0]   fifo_count;
 
+  // Partner register of in_ready
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile_free <= 1'b0;
@@ -120,7 +121,6 @@ module tess_slice
       odd_word  = odd_word | ({W{odd_select[r]}} & odd_bank[r]);
     end
   end
-
 
   // --------------------------------------------------------------------------
   // Lane requests
