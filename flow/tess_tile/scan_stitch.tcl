@@ -29,6 +29,6 @@ puts [exec cat $::env(TILE_REPORTS)/scan_chains.rpt]
 # in the functional mode, so it gets a placed tree instead of the chain of
 # buffers that placement left on it.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-puts "scan_en tree: [fanout_tree -net scan_en] buffers"
+puts "scan_en tree: [fanout_tree -net scan_en -bin 5.0] buffers"
 
 tile_save 6_scan_stitch
