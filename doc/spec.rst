@@ -355,9 +355,16 @@ order, and is one beat on the record port: bank ``b`` drives
 
 A slot is a circular buffer of 64 steps. Step ``j`` may be written only when
 ``(j >> 2) < sent_rows + 16``, where ``sent_rows`` counts the rows of that
-patch that are completely sent. A tag ``t + 8`` is assigned only after patch
-``t`` has drained completely, so at most eight patches are in flight and
-the distributor may wait for a tag.
+patch that are completely sent.
+
+The tag is four bits wide, and up to sixteen patches are in flight. Patches
+``t`` and ``t + 8`` share slot ``t mod 8``. A step of patch ``t + 8`` may be
+written only once the last row of patch ``t`` has been read, and until then
+it waits in its slice FIFO without requesting. A tag ``t + 16`` is assigned
+only after patch ``t`` has drained completely, so the distributor may wait
+for a tag. The second set of eight tags hides the tile's setup latency,
+because a patch can be taken and set up while the patch eight before it
+still drains (section 5).
 
 Queue control keeps, for each slot, the count of steps written and whether
 the last step has been written. Steps of one patch are written in order,
@@ -396,7 +403,12 @@ without a beat.
 The bound is 8 cycles from the tile's output register to the record port.
 It applies to every record whose step leaves the tile's output register
 while its patch is the head patch, with ``rec_ready`` high from then until
-the record's beat. The pipeline uses 7 of the 8 cycles.
+the record's beat. The pipeline uses all 8 cycles. The arbitration register
+at edge 2 is the one that the plan kept in reserve: the trial placement of
+the top showed the request and grant path across the spine at about 1.4 ns,
+so the grant is registered and the pocket muxes select a clock later. Steps
+``4k + 3`` and ``4k + 4`` are never sent together (section 4.1), so no step
+needs a ninth cycle for a second row.
 
 .. table:: Head-patch pipeline
 
@@ -404,13 +416,14 @@ the record's beat. The pipeline uses 7 of the 8 cycles.
    Edge   Register
    ====== ======================================================
    0      tile step output register
-   1      slice FIFO entry in the notch (bypassed when empty)
-   2      lane input register, after arbitration
-   3      lane output register, records and queue address
-   4      SRAM write
-   5      SRAM read, in the clock after the write counter moves
-   6      read-data register beside the macros
-   7      output register at the east edge (``rec_data``)
+   1      slice FIFO entry in the notch (the oldest at once when empty)
+   2      grant register, after arbitration
+   3      lane input register, after the pocket muxes
+   4      lane output register, records and queue address
+   5      SRAM write
+   6      SRAM read, in the clock after the write counter moves
+   7      read-data register beside the macros
+   8      output register at the east edge (``rec_data``)
    ====== ======================================================
 
 The bound holds only if a head patch's new steps never queue behind older
@@ -440,10 +453,10 @@ Steps that left the tile before ``P`` became the head are outside the bound.
 
 Each tile has a credit counter that starts at 10, the depth of its slice
 FIFO, and sends a step only against a credit. ``step_credit`` returns the
-number of steps (0 to 2) that left the slice FIFO. A step leaves the tile at
-edge 0, reaches the slice at edge 1, is granted at edge 2 at the earliest,
-and its credit is back in the tile's counter at edge 4, which is within the
-5-cycle limit. Ten entries therefore let a tile that sends two steps a clock
+number of steps (0 to 2) granted from the slice FIFO. A step leaves the tile
+at edge 0, reaches the slice at edge 1, is granted into the grant register
+at edge 2 at the earliest, and its credit is back in the tile's counter at
+edge 4, which is within the 5-cycle limit. Ten entries therefore let a tile that sends two steps a clock
 and is granted every clock run without waiting for a credit.
 
 5. Throughput and latency
@@ -455,6 +468,14 @@ needs 7.25 cycles a patch in the lanes and 8 at the drain, against the
 9-cycle target. Three lanes would need 29 / 3 = 9.7 cycles. ``NUM_LANES`` is
 therefore 4, the only value in the accepted range of 3 to 4 that meets the
 target. The parameter stays in the RTL.
+
+The tags bound the throughput too. If ``L`` is the number of clocks from
+taking a patch to its last beat, ``N`` tags in flight allow at most ``N / L``
+patches a clock. A factor-4 quad has ``L`` of about 75 clocks (about 33 of
+them in the tile's setup and point pipeline before its first step), so eight
+tags would allow only one such patch every 9.4 clocks. The trial RTL with
+eight tags measured 9.25 cycles a patch. Sixteen tags remove this bound for
+every patch size.
 
 The walker emits one point on each of the two rings a clock. A pass over an
 outer ring of ``a`` points and an inner ring of ``b`` takes about
@@ -532,8 +553,8 @@ once at its port.
                 while the internal reset or the crossing's reset handshake lasts, ends
                 with ``apb_slverr`` and is not performed.
    ``presetn``  Clears the APB slave and the crossing. Registers and counters keep their
-                values and patches keep flowing. An access that was pending is not
-                performed.
+                values and patches keep flowing. A pending access is performed only
+                if its request toggle had already reached the ``clk`` end.
    ============ ========================================================================
 
 6.4 APB crossing

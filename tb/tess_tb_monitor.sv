@@ -290,11 +290,11 @@ module tess_tb_monitor
       return;
     end
 
-    // Tag t + 8 only once patch t has left the queue. Up to two rows of t may
+    // Tag t + 16 only once patch t has left the queue. Up to two rows of t may
     // still sit in the drain's read-data and output registers, because the
     // head advances when its last row is read.
-    if (taken >= 8) begin
-      oldest = taken - 8;
+    if (taken >= 16) begin
+      oldest = taken - 16;
       while (oldest >= 0 && record_count[sequence_patch[oldest]] == 0)
         oldest--;
       if (oldest >= 0) begin
@@ -302,7 +302,7 @@ module tess_tb_monitor
         if (oldest == head && rec_valid)
           visible = $countones(rec_keep);
         if (records_left(oldest) - visible > 16)
-          fail($sformatf("tag in use: patch %0d taken while patch %0d, eight tags earlier, has %0d records queued",
+          fail($sformatf("tag in use: patch %0d taken while patch %0d, sixteen tags earlier, has %0d records queued",
                          taken, oldest, records_left(oldest) - visible));
       end
     end
