@@ -525,6 +525,31 @@ latency. The budgets apply to both directions of each port.
 
 In ``shift`` every port is held to half of the 10 ns period.
 
+Every port of the tile is registered inside the tile, and its partner
+register sits in the top, in the tile's notch, so each path crosses the
+tile's pin once and the period is split there. The top's side holds the
+partner register's clock-to-output, the slice logic in the notch and a short
+wire to the pin, and it gets 450 ps, a little under half, because its logic
+is the deeper one. The tile keeps 909 - 450 = 459 ps. After the 27 ps setup
+uncertainty, 432 ps remain for the wire and buffers between the pin and a
+port register anywhere along the L, plus that register's setup or
+clock-to-output. The tile's ``rst_n`` is timed like data. Inputs are driven
+by ``BUFx2_ASAP7_75t_L`` and ``clk`` by ``BUFx4_ASAP7_75t_L``, and every
+output carries 3 fF (one register input and about 10 um of wire).
+
+.. table:: Tile port budgets in ``func``
+
+   ================================================================ ========= ============ =========
+   Ports                                                            Clock     Delay        Minimum
+   ================================================================ ========= ============ =========
+   ``rst_n``, ``in_valid``, ``in_data``, ``in_tag``,                ``clk``   450 ps       0 ps
+   ``step_credit``, ``step_hold``
+   ``in_ready``, ``step_valid``, ``step_data``                      ``clk``   450 ps       0 ps
+   ``scan_en``, ``scan_in``, ``scan_out``                           ``clk``   half period  0 ps
+   ================================================================ ========= ============ =========
+
+In ``shift`` every tile port is held to half of the 10 ns period.
+
 6.3 Resets
 ----------
 
@@ -625,10 +650,42 @@ crossbar slice in the notch, so every tile signal pin lies on the two edges
 of the L that border the notch. The tile routes on M1 to M6, and its grid
 ends in M6 straps, which are its supply pins.
 
-The outline is sized for 58% utilization of the placed L. Scan flops and
-timing repair add to the synthesized area, so the L is sized from 1.16 times
-the synthesized area with scan flops. Section 11 gives the figures of the
-first synthesis and the resulting outline.
+The outline is sized for 58% utilization of the placed L. The synthesized
+netlist carries about 1,850 buffers that placement removes, so the L is
+sized from the synthesized area without them, with the scan flops' extra
+area, grown by 8% for timing repair. The width steps by two sites and the
+height by four rows, so the notch falls on whole rows and sites. The rows
+stop 0.54 um short of the notch, and obstructions on M1 to M7 keep the
+tile's straps and wires out of it. The abstract marks the L with OVERLAP
+obstructions, so that the top can place its slice in the notch. The sizes
+below come from run ``tile-place-1`` (runs, section 2).
+
+.. table:: Tile outline
+
+   ============================================== ==========================
+   Quantity                                       Value
+   ============================================== ==========================
+   Synthesized area without synthesis buffers     2,775.7 um2
+   Flops swapped to ``SDFHx1`` (+0.0729 um2 each) 3,779
+   Area with scan flops                           3,051.2 um2
+   Expected placed area (+8%)                     3,295.3 um2
+   Box                                            72.468 x 109.080 um
+   Notch                                          36.234 x 54.540 um
+   Row area of the L                              5,733.7 um2
+   Placed utilization                             55.0%
+   ============================================== ==========================
+
+Every signal pin lies on the two edges that face the notch. The step port
+(255 pins on M3 at a 0.134 um pitch) runs out along the notch's upper edge
+from the inner corner, with ``step_hold``, ``step_credit`` and
+``step_valid`` first. ``clk``, the patch port, ``rst_n`` and scan (145 pins
+on M4 at a 0.362 um pitch) run down the left edge from the same corner
+towards the spine.
+
+The grid has M1 and M2 followpins, M5 straps 0.12 um wide at a 2.7 um pitch
+(half the platform's, for the multipliers) and M6 straps 0.288 um wide at a
+5.4 um pitch, which are the tile's supply pins for the top's M7 straps. Taps
+stand every 25 um in a checkerboard, with end caps on every row end.
 
 8.2 Top
 -------
