@@ -3,12 +3,47 @@
 # Builds, checks and hands off both levels
 # ============================================================================
 
-SHELL      := /bin/bash
-BUILD      ?= build
-THREADS    ?= 4
+SHELL   := /bin/bash
+BUILD   ?= build
+THREADS ?= 4
 
-.PHONY: all
+.PHONY: all place docs model-test
 all: place
 
--include flow/tess_tile/tile.mk
--include flow/tess/top.mk
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage depends on a stamp of its input files whose date moves only when
+# their content does. A fresh checkout, whose files are all new, then reuses
+# the stages that build/ already holds.
+STAMPS  := $(abspath $(BUILD))/stamps
+content  = $(shell mkdir -p $(STAMPS); \
+             file=$(STAMPS)/$(1).sha; \
+             sum=$$(cat $(2) | sha256sum | cut -c1-64); \
+             test -f $$file && test "$$(cat $$file)" = "$$sum" || echo "$$sum" > $$file; \
+             echo $$file)
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+include flow/tess_tile/tile.mk
+include flow/tess/top.mk
+
+place: tile-place top-place
+
+# ----------------------------------------------------------------------------
+# Checks of the sources
+# ----------------------------------------------------------------------------
+
+DOCS := $(wildcard README.rst doc/*.rst runs/*.rst tests/cases/*.rst)
+
+docs:
+	@for file in $(DOCS); do \
+	  python3 -m docutils --halt=warning --report=2 $$file > /dev/null || exit 1; \
+	done
+	@echo "documents: $(words $(DOCS)) read without warnings"
+
+model-test:
+	python3 model/test_model.py

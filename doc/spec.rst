@@ -294,19 +294,19 @@ The units are listed below in data-flow order.
 
 .. table:: Units
 
-   ====================== ======= =====================================================================
-   Unit                   Level   Function
-   ====================== ======= =====================================================================
-   Distributor            top     Registers the patch word, runs the cull test, assigns the tag, hands the patch to a tile
-   Patch setup            tile    Clamps the factors, derives segment counts, reciprocals, ring sizes and bases
-   Ring walker            tile    Runs the merge walk, one point on each ring a clock, u and v by interpolation multiplies
-   Stitcher, step buffer  tile    Orders points and triangles into steps, up to two steps a clock, credit counter
-   Crossbar slice (x8)    top     Ten-step FIFO, lane requests, credit return, head pacing (``step_hold``)
-   Lane arbiters          top     One arbiter per lane over the eight slices
-   Index-builder lane (x4) top    Expands the two records of a step and forms the queue address
-   Queue control, drain   top     Per-slot write counters, read addressing, 512-bit output stage
-   APB block              top     APB slave, clock-domain crossing, registers and counters
-   ====================== ======= =====================================================================
+   ======================== ======= =====================================================================
+   Unit                     Level   Function
+   ======================== ======= =====================================================================
+   Distributor              top     Registers the patch word, runs the cull test, assigns the tag, hands the patch to a tile
+   Patch setup              tile    Clamps the factors, derives segment counts, reciprocals, ring sizes and bases
+   Ring walker              tile    Runs the merge walk, one point on each ring a clock, u and v by interpolation multiplies
+   Stitcher, step buffer    tile    Orders points and triangles into steps, up to two steps a clock, credit counter
+   Crossbar slice (x8)      top     Ten-step FIFO, lane requests, credit return, head pacing (``step_hold``)
+   Lane arbiters            top     One arbiter per lane over the eight slices
+   Index-builder lane (x4)  top     Expands the two records of a step and forms the queue address
+   Queue control, drain     top     Per-slot write counters, read addressing, 512-bit output stage
+   APB block                top     APB slave, clock-domain crossing, registers and counters
+   ======================== ======= =====================================================================
 
 The distributor accepts a patch when the next tag is free and a tile can
 take the patch. It assigns the tags 0, 1, 2 and so on (modulo 16) in arrival

@@ -48,7 +48,7 @@ TILE_ORFS     := $(MAKE) -C $(FLOW_HOME) \
                    DONT_USE_CELLS="$(TILE_DONT_USE)" \
                    NUM_CORES=$(THREADS)
 
-$(TILE_RESULTS)/1_synth.odb: $(TILE_RTL) $(TILE_DIR)/config.mk $(TILE_FUNC_SDC)
+$(TILE_RESULTS)/1_synth.odb: $(call content,tile_synth,$(TILE_RTL) $(TILE_DIR)/config.mk $(TILE_FUNC_SDC))
 	$(TILE_ORFS) synth
 
 # ----------------------------------------------------------------------------
@@ -58,29 +58,29 @@ $(TILE_RESULTS)/1_synth.odb: $(TILE_RTL) $(TILE_DIR)/config.mk $(TILE_FUNC_SDC)
 TILE_OPENROAD = mkdir -p $(TILE_DB) $(TILE_LOGS) $(TILE_REPORTS) && \
                 openroad -no_init -no_splash -exit -threads $(THREADS)
 
-$(TILE_DB)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_DIR)/floorplan.tcl
+$(TILE_DB)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(call content,tile_floorplan,$(TILE_DIR)/floorplan.tcl $(TILE_DIR)/open.tcl $(TILE_FUNC_SDC))
 	$(TILE_OPENROAD) $(TILE_DIR)/floorplan.tcl 2>&1 | tee $(TILE_LOGS)/2_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(TILE_DB)/3_scan_swap.odb: $(TILE_DB)/2_floorplan.odb $(TILE_DIR)/scan_swap.tcl $(COMMON_DIR)/scan_swap.tcl
+$(TILE_DB)/3_scan_swap.odb: $(TILE_DB)/2_floorplan.odb $(call content,tile_scan_swap,$(TILE_DIR)/scan_swap.tcl $(COMMON_DIR)/scan_swap.tcl)
 	$(TILE_OPENROAD) $(TILE_DIR)/scan_swap.tcl 2>&1 | tee $(TILE_LOGS)/3_scan_swap.log; test $${PIPESTATUS[0]} -eq 0
 
-$(TILE_DB)/4_grid.odb: $(TILE_DB)/3_scan_swap.odb $(TILE_DIR)/grid.tcl
+$(TILE_DB)/4_grid.odb: $(TILE_DB)/3_scan_swap.odb $(call content,tile_grid,$(TILE_DIR)/grid.tcl)
 	$(TILE_OPENROAD) $(TILE_DIR)/grid.tcl 2>&1 | tee $(TILE_LOGS)/4_grid.log; test $${PIPESTATUS[0]} -eq 0
 
-$(TILE_DB)/5_global_place.odb: $(TILE_DB)/4_grid.odb $(TILE_DIR)/global_place.tcl
+$(TILE_DB)/5_global_place.odb: $(TILE_DB)/4_grid.odb $(call content,tile_global_place,$(TILE_DIR)/global_place.tcl)
 	$(TILE_OPENROAD) $(TILE_DIR)/global_place.tcl 2>&1 | tee $(TILE_LOGS)/5_global_place.log; test $${PIPESTATUS[0]} -eq 0
 
-$(TILE_DB)/6_scan_stitch.odb: $(TILE_DB)/5_global_place.odb $(TILE_DIR)/scan_stitch.tcl $(COMMON_DIR)/scan_stitch.tcl $(COMMON_DIR)/fanout_tree.tcl
+$(TILE_DB)/6_scan_stitch.odb: $(TILE_DB)/5_global_place.odb $(call content,tile_scan_stitch,$(TILE_DIR)/scan_stitch.tcl $(COMMON_DIR)/scan_stitch.tcl $(COMMON_DIR)/fanout_tree.tcl)
 	$(TILE_OPENROAD) $(TILE_DIR)/scan_stitch.tcl 2>&1 | tee $(TILE_LOGS)/6_scan_stitch.log; test $${PIPESTATUS[0]} -eq 0
 
-$(TILE_DB)/7_place.odb: $(TILE_DB)/6_scan_stitch.odb $(TILE_DIR)/detail_place.tcl $(TILE_DIR)/cell_count.tcl
+$(TILE_DB)/7_place.odb: $(TILE_DB)/6_scan_stitch.odb $(call content,tile_place,$(TILE_DIR)/detail_place.tcl $(TILE_DIR)/cell_count.tcl $(TILE_SHIFT_SDC))
 	$(TILE_OPENROAD) $(TILE_DIR)/detail_place.tcl 2>&1 | tee $(TILE_LOGS)/7_place.log; test $${PIPESTATUS[0]} -eq 0
 	TILE_COUNT_DB=$(TILE_RESULTS)/1_synth.odb TILE_COUNT_REPORT=$(TILE_REPORTS)/cells_synth.rpt \
 	  openroad -no_init -no_splash -exit $(TILE_DIR)/cell_count.tcl
 	TILE_COUNT_DB=$@ TILE_COUNT_REPORT=$(TILE_REPORTS)/cells_placed.rpt \
 	  openroad -no_init -no_splash -exit $(TILE_DIR)/cell_count.tcl
 
-$(TILE_VIEWS)/tess_tile.lef: $(TILE_DB)/7_place.odb $(TILE_DIR)/views.tcl
+$(TILE_VIEWS)/tess_tile.lef: $(TILE_DB)/7_place.odb $(call content,tile_views,$(TILE_DIR)/views.tcl $(TILE_FUNC_SDC))
 	export TILE_VIEW_CORNER=SS; $(TILE_OPENROAD) $(TILE_DIR)/views.tcl 2>&1 | tee $(TILE_LOGS)/8_views_ss.log; test $${PIPESTATUS[0]} -eq 0
 	export TILE_VIEW_CORNER=FF; $(TILE_OPENROAD) $(TILE_DIR)/views.tcl 2>&1 | tee $(TILE_LOGS)/8_views_ff.log; test $${PIPESTATUS[0]} -eq 0
 
