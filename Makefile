@@ -47,3 +47,17 @@ docs:
 
 model-test:
 	python3 model/test_model.py
+
+# ----------------------------------------------------------------------------
+# Layout pictures, committed under doc/images
+# ----------------------------------------------------------------------------
+
+picture = PICTURE_DB=$(1) PICTURE_BOXES=$(BUILD)/pictures/$(2).boxes \
+            openroad -no_init -no_splash -exit scripts/layout_boxes.tcl > $(BUILD)/pictures/$(2).log 2>&1 && \
+          python3 scripts/layout_picture.py $(BUILD)/pictures/$(2).boxes doc/images/$(2).png $(3)
+
+.PHONY: pictures
+pictures:
+	mkdir -p $(BUILD)/pictures doc/images
+	$(call picture,$(TILE_DB)/7_place.odb,tess_tile_placed,360)
+	$(call picture,$(TOP_DB)/7_place.odb,tess_placed,720)
