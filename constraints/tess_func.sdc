@@ -103,6 +103,15 @@ set_output_delay {*}$apb_reference  -max 2500 $pclk_scan_outputs
 set_output_delay {*}$apb_reference  -min 0    $pclk_scan_outputs
 
 # ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# scan_en is held low in functional operation. Its tree reaches every flop,
+# clock gate and tile of the die and can't also fit the half-period budget
+# at 909 ps; shift mode times it at 10 ns.
+set_case_analysis 0 $scan_enable
+
+# ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 

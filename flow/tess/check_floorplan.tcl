@@ -52,8 +52,13 @@ foreach inst [$block getInsts] {
     default            { if {![$master isBlock]} { lappend cells $inst } }
   }
 }
-set tiles [lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} $tiles]
-set banks [lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} $banks]
+proc by_name {insts} {
+  set named {}
+  foreach inst $insts { lappend named [list [$inst getName] $inst] }
+  return [lmap pair [lsort -dictionary -index 0 $named] {lindex $pair 1}]
+}
+set tiles [by_name $tiles]
+set banks [by_name $banks]
 verdict blocks [expr {[llength $tiles] == 8 && [llength $banks] == 8}] \
   "[llength $tiles] tiles, [llength $banks] banks"
 
@@ -193,7 +198,10 @@ verdict utilization [expr {$row_area > 0 && $utilization <= $max_utilization}] \
 # ----------------------------------------------------------------------------
 
 set misplaced {}
+set signal_ports 0
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  incr signal_ports
   set name [$bterm getName]
   set box [$bterm getBBox]
   if {[llength [$bterm getBPins]] == 0} {
@@ -220,7 +228,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict pin_sides [expr {[llength $misplaced] == 0}] \
-  [expr {[llength $misplaced] ? "[llength $misplaced]: [lrange $misplaced 0 4]" : "[llength [$block getBTerms]] ports on their edges, M$top_signal_layer or below"}]
+  [expr {[llength $misplaced] ? "[llength $misplaced]: [lrange $misplaced 0 4]" : "$signal_ports ports on their edges, M$top_signal_layer or below"}]
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -251,6 +259,46 @@ foreach net [$block getNets] {
 }
 verdict routing_layers [expr {[llength $high] == 0 && $supply_top == 9}] \
   "signal nets above M$top_signal_layer: [llength $high]; supply straps up to M$supply_top (M9 wanted)"
+
+# ----------------------------------------------------------------------------
+# Bump sources
+# ----------------------------------------------------------------------------
+
+# Every source point of the sign-off file must lie on an M9 strap of its net,
+# so the file can't drift from the grid.
+set sources_file [expr {[info exists ::env(TOP_POWER_SOURCES)] ? $::env(TOP_POWER_SOURCES) : "signoff/tess.power.toml"}]
+set stray {}
+set counted 0
+if {[catch {open $sources_file} channel]} {
+  lappend stray "can't read $sources_file"
+} else {
+  set text [read $channel]
+  close $channel
+  foreach net {VDD VSS} {
+    if {![regexp "sources\\.$net = \\\[(.*?)\\\]\n" $text -> list]} {
+      lappend stray "no sources.$net"
+      continue
+    }
+    set straps {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M9"} continue
+        lappend straps [list [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
+      }
+    }
+    foreach {- x y} [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $list] {
+      incr counted
+      set on 0
+      foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set on 1 ; break }
+      }
+      if {!$on} { lappend stray "$net ($x, $y)" }
+    }
+  }
+}
+verdict bump_sources [expr {[llength $stray] == 0 && $counted > 0}] \
+  [expr {[llength $stray] ? "[llength $stray]: [lrange $stray 0 4]" : "$counted points on M9 straps of their nets"}]
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -334,25 +382,34 @@ if {[llength $clk_lengths] == [llength $clk_chains] && [tcl::mathfunc::max {*}$c
   lappend broken "clk chains unbalanced: $clk_lengths"
 }
 
-# Tile chains pass straight through: scan_in[4t+c] to tile t, and back out
+# Tile chains pass straight through, scan_in[4t+c] to tile t and back out,
+# across any buffers that repair put on the way
+proc buffered_port {net port upstream} {
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} { return 1 }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {$upstream && [$iterm isOutputSignal]} { set next [[$inst findITerm A] getNet] }
+      if {!$upstream && [$iterm isInputSignal]} { set next [[$inst findITerm Y] getNet] }
+    }
+    set net $next
+  }
+  return 0
+}
+
 for {set t 0} {$t < [llength $tiles]} {incr t} {
   set tile [lindex $tiles $t]
   for {set c 0} {$c < 4} {incr c} {
     set chain [expr {4 * $t + $c}]
-    foreach {port pin} [list scan_in "scan_in\[$c\]" scan_out "scan_out\[$c\]"] {
-      set net [[$tile findITerm $pin] getNet]
-      set reached 0
-      if {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] { if {[$bterm getName] eq "$port\[$chain\]"} { set reached 1 } }
-        foreach iterm [$net getITerms] {
-          set inst [$iterm getInst]
-          if {[string match BUF* [[$inst getMaster] getName]]} {
-            set far [[$inst findITerm [expr {[$iterm isInputSignal] ? "Y" : "A"}]] getNet]
-            if {$far ne "NULL"} { foreach bterm [$far getBTerms] { if {[$bterm getName] eq "$port\[$chain\]"} { set reached 1 } } }
-          }
-        }
-      }
-      if {!$reached} { lappend broken "tile $t $pin not on $port\[$chain\]" }
+    if {![buffered_port [[$tile findITerm "scan_in\[$c\]"] getNet] "scan_in\[$chain\]" 1]} {
+      lappend broken "tile $t scan_in\[$c\] not on scan_in\[$chain\]"
+    }
+    if {![buffered_port [[$tile findITerm "scan_out\[$c\]"] getNet] "scan_out\[$chain\]" 0]} {
+      lappend broken "tile $t scan_out\[$c\] not on scan_out\[$chain\]"
     }
   }
 }

@@ -5,6 +5,7 @@
 
 source $::env(TOP_DIR)/load.tcl
 source $::env(TOP_COMMON)/scan_stitch.tcl
+source $::env(TOP_COMMON)/fanout_tree.tcl
 load_stage 5_global_place
 
 proc chain_ports {direction first last} {
@@ -30,6 +31,12 @@ set pclk_lengths [scan_stitch -flops $pclk_flops \
                     -inputs [chain_ports scan_in 39 39] -outputs [chain_ports scan_out 39 39]]
 puts "chains 32 to 38: $clk_lengths"
 puts "chain 39: $pclk_lengths"
+
+# scan_en reaches every flop and clock gate of the top and the tiles'
+# enables. Repair strings it as a chain of buffers several nanoseconds
+# long, so it gets a placed tree instead.
+set_routing_layers -signal M2-M7 -clock M2-M7
+puts "scan_en tree: [fanout_tree -net scan_en] buffers"
 
 set record [open $::env(TOP_REPORTS)/scan_chains.txt w]
 set chain 32

@@ -92,7 +92,7 @@ $(TOP_DB)/4_grid.odb: $(TOP_DB)/3_scan_swap.odb $(TOP_DIR)/grid.tcl
 $(TOP_DB)/5_global_place.odb: $(TOP_DB)/4_grid.odb $(TOP_DIR)/global_place.tcl
 	$(call top_stage,global_place,5_global_place)
 
-$(TOP_DB)/6_scan_stitch.odb: $(TOP_DB)/5_global_place.odb $(TOP_DIR)/scan_stitch.tcl $(TOP_COMMON)/scan_stitch.tcl
+$(TOP_DB)/6_scan_stitch.odb: $(TOP_DB)/5_global_place.odb $(TOP_DIR)/scan_stitch.tcl $(TOP_COMMON)/scan_stitch.tcl $(TOP_COMMON)/fanout_tree.tcl
 	$(call top_stage,scan_stitch,6_scan_stitch)
 
 $(TOP_DB)/7_place.odb: $(TOP_DB)/6_scan_stitch.odb $(TOP_DIR)/detail_place.tcl
@@ -127,7 +127,7 @@ top-check: $(TOP_CHECK_DB)
 	export TOP_CHECK_DB=$(TOP_CHECK_DB); $(call top_stage,check_floorplan,check_floorplan)
 
 top-image: $(TOP_DB)/7_place.odb
-	$(call top_stage,image,image)
+	export QT_QPA_PLATFORM=offscreen; $(call top_stage,image,image)
 
 top-power-sources: $(TOP_DB)/2_floorplan.odb
 	$(PYTHON_EXE) $(TOP_DIR)/power_sources.py --grid $(TOP_DIR)/grid.tcl \
