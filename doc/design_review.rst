@@ -9,7 +9,9 @@ The architecture was reviewed against the requirements before design work,
 by working concrete cases through it. Each finding below gives the failing
 case, its severity, the fix taken into the specification and the test or
 run that covers it. Findings R1 to R11 come from the first review of the
-plan, and S1 to S6 from a second review of the same plan.
+plan, and S1 to S6 from a second review of the same plan. C1 to C8 come from
+the review of the architecture change that registered the grant and allowed
+sixteen patches in flight (specification, sections 4.3 to 4.7 and 5).
 
 .. table:: Review findings
 
@@ -50,4 +52,24 @@ plan, and S1 to S6 from a second review of the same plan.
          or port gate changes inside the setup window of live registers                  the same clock, whose output alone resets logic and gates ports    runs check the stated reset timing
    S6    Port budgets state no clock latency, and from the clock pin the        medium   Budgets count from the mean clock arrival at the port registers,   Sign-off timing of port budgets with ``at_mean_arrival``
          record port cannot meet 455 ps at the planned insertion delay                   and integration gives the neighbours the same latency
+   C1    Hold looked only at the first patch after the head: behind a           high     Hold is raised for a patch once every patch from the head up to    ``large_behind`` vectors end with one-beat triangles between
+         one-beat patch, a large patch that ran ahead becomes head one clock              it has its last step queued or granted, culled patches counting    large quads, with and without a culled patch, under the
+         after its hold rises and a new step waits behind 10 rows                         as done                                                            RTL assertion on the head-patch bound
+   C2    The head advanced on the last beat taken in one section and on the     medium   The head advances at the read of the last row; the tag is freed    ``quad4_stream`` prints ``cycles_per_patch``
+         last row read in another; the first gives 10 to 11 cycles a quad                 for patch ``t + 16`` when the last beat is taken
+   C3    With shared slots a per-slot sent count lets patch ``t + 8``           medium   The row count belongs to the patch, starts at zero when it may     ``random_mix`` runs with long ``rec_ready`` stalls
+         overwrite its own unread rows while beats of ``t`` wait for                      first write, and counts rows read
+         ``rec_ready``
+   C4    A registered grant that the slice learns of only a clock later         medium   A step is granted exactly once; the head slice pops at the grant   RTL assertion on the head-patch bound; every bench run checks
+         either grants a step twice or delays the head's second step                      edge; other slices may lose a clock                                 records exactly once
+   C5    The lane figure of 7.25 cycles a quad ignored that lane 0 carries 8    low      Lanes and drain both need 8 cycles a quad; three lanes would       ``quad4_stream`` prints ``cycles_per_patch``
+         of 29 steps; three lanes would leave bank pair 3 unwritten                       need another bank mapping, and other values stop elaboration
+   C6    "Waits without a grant" read literally raises hold on every head       low      Waiting means not granted at the first grant edge after entry;    ``power_virus`` prints ``lane_grant_pct``
+         step, and hold bound to the tile rather than the tag stalls the                  hold stays with its tag
+         next patch
+   C7    The ``pclk`` end clears its request toggle in the edge that raises     low      The toggle is cleared no earlier than the flag is raised, so the   Bench runs with short ``presetn`` pulses in mid-access
+         its reset flag, so the ``clk`` end can see the change first and                  ``clk`` end is in reset before it can see the change
+         perform a phantom access
+   C8    Reset release is the fourth edge only away from the first flop's       low      The specification gives the fourth or fifth edge                   Bench reset runs
+         recovery window; ``rec_ready`` cannot be registered before use                  and names ``rec_ready`` as the one input used unregistered
    ===== ====================================================================== ======== ================================================================= ==========================================================

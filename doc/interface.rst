@@ -6,8 +6,9 @@ Porbandar-TESS interface
 ========
 
 The unit's ports are listed below. Every output is driven from a register,
-and every input is registered before use, except the clocks and the reset
-pins. Port budgets are given in the specification, section 6.2.
+and every input is registered before use, except the clocks, the reset pins
+and ``rec_ready``, which must enable the output register directly to keep
+one beat a clock. Port budgets are given in the specification, section 6.2.
 
 .. table:: Top ports of ``tess``
 

@@ -353,9 +353,13 @@ bank pair ``l = j mod 4``, slot 0 to bank ``2l`` and slot 1 to bank
 order, and is one beat on the record port: bank ``b`` drives
 ``rec_data[64b+63:64b]``.
 
-A slot is a circular buffer of 64 steps. Step ``j`` may be written only when
-``(j >> 2) < sent_rows + 16``, where ``sent_rows`` counts the rows of that
-patch that are completely sent.
+A slot is a circular buffer of 64 steps. Step ``j`` of a patch may be
+written only when ``(j >> 2) < read_rows + 16``, where ``read_rows`` counts
+the rows of that same patch whose four steps the drain has read. The count
+belongs to the patch, not to the slot: it starts at zero when the patch may
+first write (for patch ``t + 8``, when the last row of patch ``t`` is read),
+and beats of patch ``t`` that still wait in the drain for ``rec_ready`` never
+move it.
 
 The tag is four bits wide, and up to sixteen patches are in flight. Patches
 ``t`` and ``t + 8`` share slot ``t mod 8``. A step of patch ``t + 8`` may be
@@ -393,9 +397,11 @@ head patch's steps from its first unsent step up to the end of that row or
 to the last written step, whichever comes first. ``rec_keep[b]`` marks the
 records of that range whose kind is not 00, so a row that is still being
 filled can go out in several beats, each record exactly once. ``rec_last``
-marks the beat that carries the patch's last step. When that beat is taken,
-the head tag advances, and a culled head is released in the next clock
-without a beat.
+marks the beat that carries the patch's last step. The head advances when
+the drain issues the read of the head patch's last row, so the next patch's
+first row is read in the following clock, and a culled head is released in
+one clock without a beat. The patch's tag becomes free for patch ``t + 16``
+when the beat with ``rec_last`` is taken.
 
 4.6 Head-patch bound
 --------------------
@@ -432,21 +438,31 @@ and those steps take up to 16 beats to drain once it becomes the head. The
 slice therefore paces its tile with ``step_hold``, a registered signal that
 stops the tile's step output register from loading two clocks after it
 rises. Each slice knows the tags of the patches that the distributor gave
-its tile, and hold concerns the patch ``P`` whose steps the tile is sending.
-Hold is raised in two cases.
+its tile. Hold is raised for a patch ``P`` of its tile in two cases.
 
-* ``P`` is the first non-culled patch after the head, and the head's last
-  step is waiting in its slice FIFO or has been granted. The head then ends
-  no sooner than five clocks later, after ``P``'s tile has stopped.
-* ``P`` is the head and has a backlog: one of its steps waits in the slice
-  FIFO without a grant, or the drain holds an unsent written step of it
-  because ``rec_ready`` is low.
+* ``P`` is not the head, and every patch from the head up to ``P`` has its
+  last step waiting in a slice FIFO or granted, culled patches counting as
+  done. When the last of those steps is granted at edge ``g``, its row is
+  read no earlier than ``g + 4``, while ``P``'s tile has stopped loading
+  after ``g + 2``. A rule that looked only at the first patch after the head
+  would fail behind a one-beat patch, which passes the head on in one clock.
+* ``P`` is the head and has a backlog: one of its steps was not granted at
+  the first grant edge after it entered the slice FIFO, or the drain holds a
+  written step of it unread because ``rec_ready`` is low.
 
-Hold falls when ``P`` is the head, its FIFO is empty and all its written
-steps are sent. From then on the head wins every lane it asks for, so its
-FIFO stays empty and each new step follows the pipeline above. The head
-advances when the drain issues the read of the head patch's last row.
-Steps that left the tile before ``P`` became the head are outside the bound.
+Hold stays with the tag it was raised for. It falls when ``P`` is the head,
+its FIFO is empty and all its written steps are read, or when the tile has
+sent ``P``'s last step and its next patch is covered by neither case. From
+then on the head wins every lane it asks for, so its FIFO stays empty and
+each new step follows the pipeline above. Steps that left the tile before
+``P`` became the head are outside the bound.
+
+A step is granted exactly once. A head step is granted at the first grant
+edge after it enters the FIFO, so the slice of the head must know in that
+clock which of its entries the grant register has just taken. The head
+slice can pop them at the grant edge without waiting for the registered
+grant to return, because the head always wins. Other slices may lose a
+clock after a grant.
 
 4.7 Credit loop
 ---------------
@@ -463,11 +479,14 @@ and is granted every clock run without waiting for a credit.
 =========================
 
 A factor-4 quad fills 29 steps, which is 8 rows of its slot, so it leaves in
-8 beats. Four lanes take four steps a clock, so a stream of such patches
-needs 7.25 cycles a patch in the lanes and 8 at the drain, against the
-9-cycle target. Three lanes would need 29 / 3 = 9.7 cycles. ``NUM_LANES`` is
-therefore 4, the only value in the accepted range of 3 to 4 that meets the
-target. The parameter stays in the RTL.
+8 beats. Step ``j`` goes to lane ``j mod 4``, so lane 0 carries 8 of the 29
+steps and the lanes also need 8 cycles a patch, the same as the drain,
+against the 9-cycle target. Three lanes would need at least 29 / 3 = 9.7
+cycles, and the queue's mapping of lane ``l`` to banks ``2l`` and ``2l + 1``
+would leave bank pair 3 unwritten, so it would need another bank mapping.
+``NUM_LANES`` is therefore 4, the only value in the accepted range of 3 to 4
+that meets the target. The parameter stays in the RTL, where any other value
+stops elaboration.
 
 The tags bound the throughput too. If ``L`` is the number of clocks from
 taking a patch to its last beat, ``N`` tags in flight allow at most ``N / L``
@@ -559,7 +578,8 @@ asynchronous-reset flop, in its own domain, and that synchronizer's output
 then passes through two ordinary flops of the same clock. Only the result,
 the internal reset, resets logic (synchronously) and gates port signals. The
 internal reset therefore rises at the second clock edge after the reset pin
-falls and falls at the fourth clock edge after it rises. ``patch_ready``,
+falls and falls at the fourth clock edge after it rises, or the fifth when
+the pin rises within the first flop's recovery window. ``patch_ready``,
 ``rec_valid`` and ``apb_ready`` change only at clock edges, and none of the
 ports accepts a transfer while the logic behind it is in reset. The
 synchronizers stay out of the scan chains.

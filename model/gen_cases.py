@@ -148,6 +148,13 @@ def large_behind():
     patches = [uniform(12.0), uniform(24.0), uniform(3.0, TRIANGLE),
                uniform(31.25, QUAD, FRACTIONAL_EVEN)]
     patches += [random_patch(rng, 4 * ONE_FACTOR) for _ in range(12)]
+
+    # One-beat patch between a large head and a large patch that has run
+    # ahead, with and without a culled patch after it
+    one_beat = uniform(1.0, TRIANGLE)
+    culled = make_patch([0, 0x100, 0x100], [0x100], TRIANGLE, INTEGER)
+    patches += [uniform(16.0), one_beat, uniform(24.0)]
+    patches += [uniform(16.0), one_beat, culled, uniform(24.0)]
     return patches
 
 
