@@ -34,7 +34,7 @@ module apb_regs (
   input  logic        beat_event,
   input  logic        stall_event,
   input  logic [7:0]  tiles_holding,
-  input  logic [3:0]  patches_in_flight
+  input  logic [4:0]  patches_in_flight
 );
 
   localparam logic [31:0] UNIT_ID = 32'h5445_0100;
@@ -123,7 +123,7 @@ module apb_regs (
     case (held_address)
       ADDRESS_ID:        read_value = UNIT_ID;
       ADDRESS_CONTROL:   read_value = {31'd0, count_enable};
-      ADDRESS_STATUS:    read_value = {19'd0, 1'b0, patches_in_flight, tiles_holding};
+      ADDRESS_STATUS:    read_value = {19'd0, patches_in_flight, tiles_holding};
       ADDRESS_PATCHES:   read_value = counter[0];
       ADDRESS_CULLED:    read_value = counter[1];
       ADDRESS_POINTS:    read_value = counter[2];

@@ -71,11 +71,11 @@ module tess
   logic [TAG_WIDTH-1:0]    assign_tag;
   logic                    assign_culled;
   logic                    release_valid;
-  logic [2:0]              release_slot;
+  logic [TAG_WIDTH-1:0]    release_tag;
   logic                    culled_release_valid;
-  logic [2:0]              culled_release_slot;
+  logic [TAG_WIDTH-1:0]    culled_release_tag;
   logic                    patch_event;
-  logic [3:0]              slots_in_use;
+  logic [4:0]              tags_in_use;
 
   tess_distributor u_distributor (
     .clk                 (clk),
@@ -92,11 +92,11 @@ module tess
     .assign_tag          (assign_tag),
     .assign_culled       (assign_culled),
     .release_valid       (release_valid),
-    .release_slot        (release_slot),
+    .release_tag         (release_tag),
     .culled_release_valid(culled_release_valid),
-    .culled_release_slot (culled_release_slot),
+    .culled_release_tag  (culled_release_tag),
     .patch_event         (patch_event),
-    .slots_in_use        (slots_in_use)
+    .tags_in_use         (tags_in_use)
   );
 
   // ==========================================================================
@@ -105,13 +105,12 @@ module tess
 
   logic [TAG_WIDTH-1:0]                  head_tag;
   logic [11:0]                           head_row_limit;
-  logic                                  first_open_valid;
-  logic [TAG_WIDTH-1:0]                  first_open_tag;
-  logic [7:0]                            slot_near;
+  logic                                  pace_valid;
+  logic [TAG_WIDTH-1:0]                  pace_tag;
   logic                                  head_caught_up;
   logic                                  drain_backlog;
-  logic [7:0][STEP_WIDTH-1:0]            check_delivered;
-  logic [7:0]                            check_generation;
+  logic [15:0][STEP_WIDTH-1:0]           check_delivered;
+  logic [15:0]                           check_generation;
 
   logic [NUM_TILES-1:0]                  last_arrival;
   logic [NUM_TILES-1:0][TAG_WIDTH-1:0]   last_arrival_tag;
@@ -164,9 +163,8 @@ module tess
       .handoff_tag     (handoff_tag),
       .head_tag        (head_tag),
       .head_row_limit  (head_row_limit),
-      .first_open_valid(first_open_valid),
-      .first_open_tag  (first_open_tag),
-      .slot_near       (slot_near),
+      .pace_valid      (pace_valid),
+      .pace_tag        (pace_tag),
       .head_caught_up  (head_caught_up),
       .drain_backlog   (drain_backlog),
       .last_arrival    (last_arrival[t]),
@@ -290,9 +288,9 @@ module tess
     .assign_tag          (assign_tag),
     .assign_culled       (assign_culled),
     .release_valid       (release_valid),
-    .release_slot        (release_slot),
+    .release_tag         (release_tag),
     .culled_release_valid(culled_release_valid),
-    .culled_release_slot (culled_release_slot),
+    .culled_release_tag  (culled_release_tag),
     .lane_write_valid    (lane_write_valid),
     .lane_write_slot     (lane_write_slot),
     .lane_write_last     (lane_write_last),
@@ -303,9 +301,8 @@ module tess
     .read_data           (read_data),
     .head_tag            (head_tag),
     .head_row_limit      (head_row_limit),
-    .first_open_valid    (first_open_valid),
-    .first_open_tag      (first_open_tag),
-    .slot_near           (slot_near),
+    .pace_valid          (pace_valid),
+    .pace_tag            (pace_tag),
     .head_caught_up      (head_caught_up),
     .drain_backlog       (drain_backlog),
     .beat_event          (beat_event),
@@ -383,7 +380,7 @@ module tess
     .beat_event        (beat_event),
     .stall_event       (stall_event),
     .tiles_holding     (tiles_holding),
-    .patches_in_flight (slots_in_use)
+    .patches_in_flight (tags_in_use)
   );
 
 endmodule

@@ -135,8 +135,16 @@ module tess_arbiter
         end
       end
     end
-    for (int l = 0; l < NUM_LANES; l++) begin
-      lane_valid[l] = first_any[l] || (|second_win[l]);
+  end
+
+  // Lane valid, registered with the slices' grants
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= '0;
+    end else begin
+      for (int l = 0; l < NUM_LANES; l++) begin
+        lane_valid[l] <= first_any[l] || (|second_win[l]);
+      end
     end
   end
 

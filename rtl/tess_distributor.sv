@@ -26,24 +26,24 @@ module tess_distributor
   output logic [TAG_WIDTH-1:0]       assign_tag,
   output logic                       assign_culled,
   input  logic                       release_valid,
-  input  logic [2:0]                 release_slot,
+  input  logic [TAG_WIDTH-1:0]       release_tag,
   input  logic                       culled_release_valid,
-  input  logic [2:0]                 culled_release_slot,
+  input  logic [TAG_WIDTH-1:0]       culled_release_tag,
 
   // Status and counter events
   output logic                       patch_event,
-  output logic [3:0]                 slots_in_use
+  output logic [4:0]                 tags_in_use
 );
 
-  localparam int SLOTS = 8;
+  localparam int TAGS = 1 << TAG_WIDTH;
 
   logic                   patch_full;
   logic                   ready_register;
-  logic [SLOTS-1:0]       slot_release;
+  logic [TAGS-1:0]        tag_release;
   logic [PATCH_WIDTH-1:0] patch_word;
   logic [TAG_WIDTH-1:0]   patch_tag;
   logic [TAG_WIDTH-1:0]   next_tag;
-  logic [SLOTS-1:0]       slot_busy;
+  logic [TAGS-1:0]        tag_busy;
   logic [NUM_TILES-1:0]   offer_previous;
   logic [2:0]             last_tile;
 
@@ -55,7 +55,9 @@ module tess_distributor
   logic                   patch_move;
   logic [NUM_TILES-1:0]   offer_now;
   logic                   full_next;
-  logic [2:0]             slot_next;
+  logic [TAG_WIDTH-1:0]   following_tag;
+  logic                   tag_free;
+  logic                   following_free;
   logic [NUM_TILES-1:0]   eligible_next;
   logic                   move_next;
   logic                   word_clock;
@@ -96,9 +98,12 @@ module tess_distributor
   // Ready look-ahead
   // A patch is taken only with a free tag. The tile-free flags lag the
   // tiles by two clocks, so a tile offered a patch in the last three clocks
-  // is not counted on for the next clock.
-  assign full_next     = patch_load || (patch_full && !patch_move);
-  assign slot_next     = next_tag[2:0] + 3'(patch_load);
+  // is not counted on for the next clock. Both candidate tags are looked up
+  // ahead of patch_valid, which arrives late.
+  assign full_next      = patch_load || (patch_full && !patch_move);
+  assign following_tag  = next_tag + 1'b1;
+  assign tag_free       = !tag_busy[next_tag] || tag_release[next_tag];
+  assign following_free = !tag_busy[following_tag] || tag_release[following_tag];
   assign eligible_next = tile_free & ~offer_now & ~handoff_valid & ~offer_previous;
   assign move_next     = |eligible_next;
 
@@ -111,7 +116,7 @@ module tess_distributor
       assign_valid <= 1'b0;
     end else begin
       patch_full     <= full_next;
-      ready_register <= (!slot_busy[slot_next] || slot_release[slot_next])
+      ready_register <= (patch_load ? following_free : tag_free)
                      && (!full_next || move_next);
       patch_event  <= patch_load;
       assign_valid <= patch_load;
@@ -133,27 +138,27 @@ module tess_distributor
   assign assign_tag    = patch_tag;
   assign assign_culled = culled;
 
-  // Tag counter and slot use
+  // Tag counter and tag use
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_release[s] = (release_valid && release_slot == 3'(s))
-                     || (culled_release_valid && culled_release_slot == 3'(s));
+    for (int t = 0; t < TAGS; t++) begin
+      tag_release[t] = (release_valid && release_tag == TAG_WIDTH'(t))
+                    || (culled_release_valid && culled_release_tag == TAG_WIDTH'(t));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_tag  <= '0;
-      slot_busy <= '0;
+      next_tag <= '0;
+      tag_busy <= '0;
     end else begin
       if (patch_load) begin
-        next_tag <= next_tag + 1'b1;
+        next_tag <= following_tag;
       end
-      for (int s = 0; s < SLOTS; s++) begin
-        if (patch_load && next_tag[2:0] == 3'(s)) begin
-          slot_busy[s] <= 1'b1;
-        end else if (slot_release[s]) begin
-          slot_busy[s] <= 1'b0;
+      for (int t = 0; t < TAGS; t++) begin
+        if (patch_load && next_tag == TAG_WIDTH'(t)) begin
+          tag_busy[t] <= 1'b1;
+        end else if (tag_release[t]) begin
+          tag_busy[t] <= 1'b0;
         end
       end
     end
@@ -187,9 +192,9 @@ module tess_distributor
   end
 
   always_comb begin
-    slots_in_use = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      slots_in_use = slots_in_use + 4'(slot_busy[s]);
+    tags_in_use = '0;
+    for (int t = 0; t < TAGS; t++) begin
+      tags_in_use = tags_in_use + 5'(tag_busy[t]);
     end
   end
 
@@ -198,6 +203,6 @@ module tess_distributor
     !patch_ready || !patch_full || patch_move);
 
   a_tag_free_on_take: assert property (@(posedge clk) disable iff (!rst_n)
-    !patch_load || !slot_busy[next_tag[2:0]]);
+    !patch_load || !tag_busy[next_tag]);
 
 endmodule

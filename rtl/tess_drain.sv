@@ -5,6 +5,9 @@
 
 module tess_drain
   import tess_pkg::*;
+#(
+  localparam int TAGS = 1 << TAG_WIDTH
+)
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
@@ -22,9 +25,9 @@ module tess_drain
   input  logic [TAG_WIDTH-1:0]                  assign_tag,
   input  logic                                  assign_culled,
   output logic                                  release_valid,
-  output logic [2:0]                            release_slot,
+  output logic [TAG_WIDTH-1:0]                  release_tag,
   output logic                                  culled_release_valid,
-  output logic [2:0]                            culled_release_slot,
+  output logic [TAG_WIDTH-1:0]                  culled_release_tag,
 
   // Lane writes and last-step arrivals
   input  logic [NUM_LANES-1:0]                  lane_write_valid,
@@ -41,9 +44,8 @@ module tess_drain
   // Head state for the slices
   output logic [TAG_WIDTH-1:0]                  head_tag,
   output logic [11:0]                           head_row_limit,
-  output logic                                  first_open_valid,
-  output logic [TAG_WIDTH-1:0]                  first_open_tag,
-  output logic [7:0]                            slot_near,
+  output logic                                  pace_valid,
+  output logic [TAG_WIDTH-1:0]                  pace_tag,
   output logic                                  head_caught_up,
   output logic                                  drain_backlog,
 
@@ -54,27 +56,32 @@ module tess_drain
   output logic [3:0]                            triangle_count,
 
   // Head-patch bound check
-  output logic [7:0][STEP_WIDTH-1:0]            check_delivered,
-  output logic [7:0]                            check_generation
+  output logic [TAGS-1:0][STEP_WIDTH-1:0]       check_delivered,
+  output logic [TAGS-1:0]                       check_generation
 );
 
   localparam int SLOTS        = 8;
   localparam int BUFFER_DEPTH = 3;
   localparam int BEATS_AHEAD  = BUFFER_DEPTH + 1;
-  localparam int NEAR_ROWS    = 6;
+  localparam int NEAR_ROWS    = 7;
 
   // --------------------------------------------------------------------------
-  // Slot state
+  // Tag and slot state
   // --------------------------------------------------------------------------
 
-  logic [SLOTS-1:0]                 slot_busy;
-  logic [SLOTS-1:0]                 slot_culled;
+  // A tag is busy from its assignment until the head passes it. Patches t
+  // and t + 8 share a slot, and the slot counters belong to the tag in the
+  // window of eight from the head, so they are cleared when the head passes.
+  logic [TAGS-1:0]                  tag_busy;
+  logic [TAGS-1:0]                  tag_culled;
+  logic [TAGS-1:0]                  last_seen;
   logic [SLOTS-1:0][STEP_WIDTH-1:0] written;
   logic [SLOTS-1:0]                 last_written;
-  logic [SLOTS-1:0]                 last_seen;
+  logic [SLOTS-1:0]                 slot_busy;
+  logic [SLOTS-1:0]                 slot_culled;
 
   logic [2:0]            head_slot;
-  logic [2:0]            output_slot;
+  logic [TAG_WIDTH-1:0]  output_tag;
   logic [STEP_WIDTH-1:0] sent;
   logic [2:0]            pending;
   logic                  advance;
@@ -83,11 +90,31 @@ module tess_drain
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_busy    <= '0;
-      slot_culled  <= '0;
+      tag_busy   <= '0;
+      tag_culled <= '0;
+      last_seen  <= '0;
+    end else begin
+      for (int t = 0; t < TAGS; t++) begin
+        for (int k = 0; k < NUM_TILES; k++) begin
+          if (last_arrival[k] && last_arrival_tag[k] == TAG_WIDTH'(t)) begin
+            last_seen[t] <= 1'b1;
+          end
+        end
+        if (assign_valid && assign_tag == TAG_WIDTH'(t)) begin
+          tag_busy[t]   <= 1'b1;
+          tag_culled[t] <= assign_culled;
+          last_seen[t]  <= 1'b0;
+        end else if (advance && head_tag == TAG_WIDTH'(t)) begin
+          tag_busy[t] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       written      <= '0;
       last_written <= '0;
-      last_seen    <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         logic [2:0] writes;
@@ -100,21 +127,10 @@ module tess_drain
             last   = last || lane_write_last[l];
           end
         end
-        for (int t = 0; t < NUM_TILES; t++) begin
-          if (last_arrival[t] && last_arrival_tag[t][2:0] == 3'(s)) begin
-            last_seen[s] <= 1'b1;
-          end
-        end
-        if (assign_valid && assign_tag[2:0] == 3'(s)) begin
-          slot_busy[s]    <= 1'b1;
-          slot_culled[s]  <= assign_culled;
+        if (advance && head_slot == 3'(s)) begin
           written[s]      <= '0;
           last_written[s] <= 1'b0;
-          last_seen[s]    <= 1'b0;
         end else begin
-          if (advance && head_slot == 3'(s)) begin
-            slot_busy[s] <= 1'b0;
-          end
           written[s] <= written[s] + STEP_WIDTH'(writes);
           if (last) begin
             last_written[s] <= 1'b1;
@@ -124,22 +140,35 @@ module tess_drain
     end
   end
 
+  // Tag of each slot in the window
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic [TAG_WIDTH-1:0] tag;
+      tag            = {head_tag[3] ^ (3'(s) < head_slot), 3'(s)};
+      slot_busy[s]   = tag_busy[tag];
+      slot_culled[s] = tag_culled[tag];
+    end
+  end
+
   // Oldest patch still being generated, from the head on
+  logic                 first_open_valid;
+  logic [3:0]           first_open_offset;
+
   always_comb begin
     logic stop;
-    stop             = 1'b0;
-    first_open_valid = 1'b0;
-    first_open_tag   = head_tag;
-    for (int k = 0; k < SLOTS; k++) begin
+    stop              = 1'b0;
+    first_open_valid  = 1'b0;
+    first_open_offset = '0;
+    for (int k = 0; k < TAGS; k++) begin
       logic [TAG_WIDTH-1:0] tag;
       tag = head_tag + TAG_WIDTH'(k);
       if (!stop) begin
-        if (!slot_busy[tag[2:0]]) begin
+        if (!tag_busy[tag]) begin
           stop = 1'b1;
-        end else if (!slot_culled[tag[2:0]] && !last_seen[tag[2:0]]) begin
-          stop             = 1'b1;
-          first_open_valid = 1'b1;
-          first_open_tag   = tag;
+        end else if (!tag_culled[tag] && !last_seen[tag]) begin
+          stop              = 1'b1;
+          first_open_valid  = 1'b1;
+          first_open_offset = 4'(k);
         end
       end
     end
@@ -147,8 +176,10 @@ module tess_drain
 
   // Rows still to read ahead of each patch
   // The drain reads at most one row a clock, so a patch with few rows ahead
-  // of it can become the head within a few clocks. The count lags by two
-  // clocks, which the threshold covers. A culled patch counts as one row.
+  // of it can become the head within a few clocks. The pacing flag lags the
+  // rows by three clocks, which the threshold covers. A culled patch counts
+  // as one row. Patch head + 8 has every slot's rows ahead of it, and later
+  // patches are never near.
   function automatic logic [3:0] add_rows(input logic [3:0] left, input logic [3:0] right);
     logic [4:0] sum;
     sum = 5'(left) + 5'(right);
@@ -174,19 +205,35 @@ module tess_drain
     end
   end
 
+  logic [SLOTS:0] offset_near;
+
   always_ff @(posedge clk) begin
-    logic [SLOTS-1:0][3:0] ahead;
-    for (int k = 0; k < SLOTS; k++) begin
+    logic [SLOTS:0][3:0] ahead;
+    for (int k = 0; k <= SLOTS; k++) begin
       ahead[k] = (k == 0) ? 4'd0 : rows_left[head_slot + 3'(k - 1)];
     end
-    for (int span = 1; span < SLOTS; span = span * 2) begin
-      for (int k = SLOTS - 1; k >= span; k--) begin
+    for (int span = 1; span <= SLOTS; span = span * 2) begin
+      for (int k = SLOTS; k >= span; k--) begin
         ahead[k] = add_rows(ahead[k], ahead[k - span]);
       end
     end
-    for (int k = 0; k < SLOTS; k++) begin
-      slot_near[head_slot + 3'(k)] <= ahead[k] <= 4'(NEAR_ROWS);
+    for (int k = 0; k <= SLOTS; k++) begin
+      offset_near[k] <= ahead[k] <= 4'(NEAR_ROWS);
     end
+  end
+
+  // First open patch with few rows ahead, for the slices' pacing
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pace_valid <= 1'b0;
+    end else begin
+      pace_valid <= first_open_valid && first_open_offset <= 4'(SLOTS)
+                 && offset_near[first_open_offset];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pace_tag <= head_tag + first_open_offset;
   end
 
   // --------------------------------------------------------------------------
@@ -207,8 +254,8 @@ module tess_drain
   logic [3:0]            step_mask;
 
   assign head_written   = written[head_slot];
-  assign head_live      = slot_busy[head_slot] && !slot_culled[head_slot];
-  assign release_culled = slot_busy[head_slot] && slot_culled[head_slot];
+  assign head_live      = tag_busy[head_tag] && !tag_culled[head_tag];
+  assign release_culled = tag_busy[head_tag] && tag_culled[head_tag];
   assign available      = head_live && head_written != sent;
   assign room           = pending < 3'(BEATS_AHEAD);
   assign issue          = available && room;
@@ -251,8 +298,8 @@ module tess_drain
 
   // A slot is given a new tag only after the beat with rec_last is taken
   always_ff @(posedge clk) begin
-    culled_release_slot <= head_slot;
-    release_slot        <= output_slot;
+    culled_release_tag <= head_tag;
+    release_tag        <= output_tag;
   end
 
   always_ff @(posedge clk) begin
@@ -437,7 +484,7 @@ module tess_drain
     end
     rec_keep         <= head_keep;
     rec_last         <= head_last;
-    output_slot      <= head_patch[2:0];
+    output_tag       <= head_patch;
     output_points    <= head_points;
     output_triangles <= head_triangles;
   end
@@ -497,11 +544,11 @@ module tess_drain
       check_generation <= '0;
     end else begin
       if (buffer_pop) begin
-        check_delivered[head_patch[2:0]] <= head_end;
+        check_delivered[head_patch] <= head_end;
       end
       if (assign_valid) begin
-        check_delivered[assign_tag[2:0]]  <= '0;
-        check_generation[assign_tag[2:0]] <= !check_generation[assign_tag[2:0]];
+        check_delivered[assign_tag]  <= '0;
+        check_generation[assign_tag] <= !check_generation[assign_tag];
       end
     end
   end

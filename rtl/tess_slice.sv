@@ -5,6 +5,9 @@
 
 module tess_slice
   import tess_pkg::*;
+#(
+  localparam int TAGS = 1 << TAG_WIDTH
+)
 (
   input  logic                                clk,
   input  logic                                rst_n,
@@ -25,9 +28,8 @@ module tess_slice
   // Queue state
   input  logic [TAG_WIDTH-1:0]                head_tag,
   input  logic [11:0]                         head_row_limit,
-  input  logic                                first_open_valid,
-  input  logic [TAG_WIDTH-1:0]                first_open_tag,
-  input  logic [7:0]                          slot_near,
+  input  logic                                pace_valid,
+  input  logic [TAG_WIDTH-1:0]                pace_tag,
   input  logic                                head_caught_up,
   input  logic                                drain_backlog,
   output logic                                last_arrival,
@@ -46,27 +48,31 @@ module tess_slice
 
   // Head-patch bound check
   input  logic                                check_ready,
-  input  logic [7:0][STEP_WIDTH-1:0]          check_delivered,
-  input  logic [7:0]                          check_generation
+  input  logic [TAGS-1:0][STEP_WIDTH-1:0]     check_delivered,
+  input  logic [TAGS-1:0]                     check_generation
 );
 
   localparam int BANK_DEPTH = FIFO_DEPTH / 2;
   localparam int TAG_QUEUE  = 8;
+  localparam int LOOK_AHEAD = 4;
 
   // --------------------------------------------------------------------------
   // Queue row check
   // --------------------------------------------------------------------------
 
-  // A step may be written only while its queue row is free
+  // A step may be written only while its queue row is free. Patch t + 8
+  // waits until patch t, which shares its slot, has left the head.
   function automatic logic row_open(input logic [W-1:0] step,
                                     input logic [TAG_WIDTH-1:0] head,
                                     input logic [11:0] limit);
     logic [STEP_WIDTH-1:0] index;
-    index = step[STEP_INDEX_LSB +: STEP_WIDTH];
-    if (step[STEP_TAG_LSB +: TAG_WIDTH] == head) begin
+    logic [TAG_WIDTH-1:0]  distance;
+    index    = step[STEP_INDEX_LSB +: STEP_WIDTH];
+    distance = step[STEP_TAG_LSB +: TAG_WIDTH] - head;
+    if (distance == '0) begin
       return {1'b0, index[STEP_WIDTH-1:2]} < limit;
     end
-    return index < STEP_WIDTH'(64);
+    return !distance[TAG_WIDTH-1] && index < STEP_WIDTH'(64);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -94,12 +100,15 @@ module tess_slice
 
   logic [BANK_DEPTH-1:0] even_select;
   logic [BANK_DEPTH-1:0] odd_select;
+  logic [FIFO_DEPTH-1:0] oldest_select;
   logic [W-1:0]          even_word;
   logic [W-1:0]          odd_word;
+  logic [W-1:0]          oldest_word;
+  logic [W-1:0]          second_word;
   logic                  oldest_odd;
 
   // Row selects of the two read ports, registered one-hot so that the
-  // read sits at the start of the arbitration path
+  // read sits at the start of the path to the lanes
   function automatic logic [BANK_DEPTH-1:0] odd_rows(input logic [3:0] pointer);
     for (int r = 0; r < BANK_DEPTH; r++) begin
       odd_rows[r] = pointer[3:1] == 3'(r);
@@ -113,6 +122,12 @@ module tess_slice
     end
   endfunction
 
+  function automatic logic [FIFO_DEPTH-1:0] entry_one_hot(input logic [3:0] pointer);
+    for (int e = 0; e < FIFO_DEPTH; e++) begin
+      entry_one_hot[e] = pointer == 4'(e);
+    end
+  endfunction
+
   always_comb begin
     even_word = '0;
     odd_word  = '0;
@@ -122,63 +137,125 @@ module tess_slice
     end
   end
 
+  assign oldest_word = oldest_odd ? odd_word : even_word;
+  assign second_word = oldest_odd ? even_word : odd_word;
+
   // --------------------------------------------------------------------------
-  // Lane requests
+  // Grant register and pocket multiplexers
   // --------------------------------------------------------------------------
 
-  // Only the header fields of the oldest two steps are put in age order,
-  // the payload goes to the lanes straight from the banks.
-  localparam int HEAD_LSB = STEP_INDEX_LSB;
+  // The grant is registered here at edge 2 as the count of steps granted,
+  // which is also the credit returned to the tile, and the lane of the
+  // first. The granted steps are the oldest two until the pointers move at
+  // the next edge.
+  logic [1:0] grant_lane;
+  logic [1:0] granted;
 
-  logic [W-1:HEAD_LSB] oldest;
-  logic [W-1:HEAD_LSB] second;
-  logic                oldest_valid;
-  logic                oldest_open;
-  logic                second_open;
-  logic                oldest_head;
-  logic                second_valid;
-  logic                second_same;
+  assign granted = step_credit;
 
-  assign oldest = oldest_odd ? odd_word[W-1:HEAD_LSB] : even_word[W-1:HEAD_LSB];
-  assign second = oldest_odd ? even_word[W-1:HEAD_LSB] : odd_word[W-1:HEAD_LSB];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_credit <= '0;
+    end else begin
+      step_credit <= 2'(grant_first) + 2'(grant_second);
+    end
+  end
 
-  assign oldest_valid = fifo_count != 4'd0;
-  assign second_valid = fifo_count > 4'd1;
-  assign second_same  = !oldest[STEP_LAST_BIT];
+  always_ff @(posedge clk) begin
+    grant_lane <= request_lane;
+  end
 
-  assign request_first  = oldest_valid && oldest_open;
-  assign request_second = request_first && second_valid && second_same && second_open;
-  assign request_lane   = oldest[STEP_INDEX_LSB +: 2];
-  assign request_head   = oldest_valid && oldest_head;
-  assign request_left   = oldest[STEP_LEFT_LSB +: STEP_WIDTH];
-
-  // Pocket multiplexers
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
       logic first_here;
       logic second_here;
-      first_here   = grant_first && request_lane == 2'(l);
-      second_here  = grant_second && request_lane == 2'(l - 1);
-      lane_step[l] = ({W{(first_here && !oldest_odd) || (second_here && oldest_odd)}} & even_word)
-                   | ({W{(first_here && oldest_odd) || (second_here && !oldest_odd)}} & odd_word);
+      first_here   = granted != 2'd0 && grant_lane == 2'(l);
+      second_here  = granted[1] && grant_lane == 2'(l - 1);
+      lane_step[l] = ({W{first_here}} & oldest_word) | ({W{second_here}} & second_word);
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Lane requests
+  // --------------------------------------------------------------------------
+
+  // The steps granted at the last edge are still in the FIFO, so the
+  // request is made for the steps after them. Entry flags are read for the
+  // first four positions from the oldest and picked by the grant count.
+  logic [FIFO_DEPTH-1:0] entry_open;
+  logic [FIFO_DEPTH-1:0] entry_head;
+  logic [FIFO_DEPTH-1:0] entry_last;
+  logic [FIFO_DEPTH-1:0][1:0] entry_lane;
+
+  logic [LOOK_AHEAD-1:0]      ahead_valid;
+  logic [LOOK_AHEAD-1:0]      ahead_open;
+  logic [LOOK_AHEAD-1:0]      ahead_head;
+  logic [LOOK_AHEAD-1:0]      ahead_last;
+  logic [LOOK_AHEAD-1:0][1:0] ahead_lane;
+
+  always_comb begin
+    for (int r = 0; r < BANK_DEPTH; r++) begin
+      entry_last[2*r]   = even_bank[r][STEP_LAST_BIT];
+      entry_last[2*r+1] = odd_bank[r][STEP_LAST_BIT];
+      entry_lane[2*r]   = even_bank[r][STEP_INDEX_LSB +: 2];
+      entry_lane[2*r+1] = odd_bank[r][STEP_INDEX_LSB +: 2];
+    end
+  end
+
+  always_comb begin
+    for (int o = 0; o < LOOK_AHEAD; o++) begin
+      ahead_valid[o] = fifo_count > 4'(o);
+      ahead_open[o]  = 1'b0;
+      ahead_head[o]  = 1'b0;
+      ahead_last[o]  = 1'b0;
+      ahead_lane[o]  = '0;
+      for (int e = 0; e < FIFO_DEPTH; e++) begin
+        if (oldest_select[(e + FIFO_DEPTH - o) % FIFO_DEPTH]) begin
+          ahead_open[o] = ahead_open[o] | entry_open[e];
+          ahead_head[o] = ahead_head[o] | entry_head[e];
+          ahead_last[o] = ahead_last[o] | entry_last[e];
+          ahead_lane[o] = ahead_lane[o] | entry_lane[e];
+        end
+      end
+    end
+  end
+
+  logic oldest_valid;
+  logic oldest_open;
+  logic oldest_head;
+  logic oldest_last;
+  logic second_valid;
+  logic second_open;
+
+  always_comb begin
+    oldest_valid = ahead_valid[granted];
+    oldest_open  = ahead_open[granted];
+    oldest_head  = ahead_head[granted];
+    oldest_last  = ahead_last[granted];
+    request_lane = ahead_lane[granted];
+    second_valid = ahead_valid[granted + 2'd1];
+    second_open  = ahead_open[granted + 2'd1];
+  end
+
+  assign request_first  = oldest_valid && oldest_open;
+  assign request_second = request_first && second_valid && !oldest_last && second_open;
+  assign request_head   = oldest_valid && oldest_head;
+
+  // The priority is registered in the arbiter, so left is taken from the
+  // oldest entry without regard to the grant in flight
+  assign request_left   = oldest_word[STEP_LEFT_LSB +: STEP_WIDTH];
 
   // --------------------------------------------------------------------------
   // FIFO update
   // --------------------------------------------------------------------------
 
-  logic [1:0]   granted;
   logic [1:0]   push_count;
-  logic [3:0]   waiting;
   logic [W-1:0] even_write_data;
   logic [W-1:0] odd_write_data;
   logic [3:0]   write_second;
   logic [FIFO_DEPTH-1:0] entry_write;
 
-  assign granted    = 2'(grant_first) + 2'(grant_second);
   assign push_count = 2'(tile_step_valid[0]) + 2'(tile_step_valid[1]);
-  assign waiting    = fifo_count - 4'(granted);
 
   assign even_write_data = write_pointer[0] ? tile_step_data[2*W-1:W] : tile_step_data[W-1:0];
   assign odd_write_data  = write_pointer[0] ? tile_step_data[W-1:0] : tile_step_data[2*W-1:W];
@@ -224,58 +301,48 @@ module tess_slice
     assign odd_bank[r]  = odd_entry;
   end
 
-  // Open-row flags
-  // Each entry records whether its queue row was free when it was written,
-  // and the oldest two are checked again every clock. A row only ever
-  // opens, so the flag of a stored step is never wrongly set.
-  logic [FIFO_DEPTH-1:0] entry_open;
-  logic                  even_open;
-  logic                  odd_open;
-  logic [FIFO_DEPTH-1:0] entry_head;
-  logic                  even_head;
-  logic                  odd_head;
-  logic                  oldest_now_open;
-  logic                  second_now_open;
+  // Open-row and head flags
+  // An entry's row check is made when it is written. After that every entry
+  // takes the cheap part of the check each clock, whether its patch has
+  // entered the window of eight and its step lies in the first 16 rows, and
+  // the oldest two also take the full check. A row only ever opens, so a
+  // set flag stays set.
+  function automatic logic window_open(input logic [W-1:0] step,
+                                       input logic [TAG_WIDTH-1:0] head);
+    logic [TAG_WIDTH-1:0] distance;
+    distance = step[STEP_TAG_LSB +: TAG_WIDTH] - head;
+    return !distance[TAG_WIDTH-1] && step[STEP_INDEX_LSB + 6 +: STEP_WIDTH - 6] == '0;
+  endfunction
 
-  always_comb begin
-    even_open = 1'b0;
-    odd_open  = 1'b0;
-    even_head = 1'b0;
-    odd_head  = 1'b0;
-    for (int r = 0; r < BANK_DEPTH; r++) begin
-      even_open = even_open | (even_select[r] && entry_open[2*r]);
-      odd_open  = odd_open | (odd_select[r] && entry_open[2*r+1]);
-      even_head = even_head | (even_select[r] && entry_head[2*r]);
-      odd_head  = odd_head | (odd_select[r] && entry_head[2*r+1]);
-    end
-  end
+  logic oldest_now_open;
+  logic second_now_open;
 
-  assign oldest_open     = oldest_odd ? odd_open : even_open;
-  assign oldest_head     = oldest_odd ? odd_head : even_head;
-  assign second_open     = oldest_odd ? even_open : odd_open;
-  assign oldest_now_open = row_open(W'({oldest, HEAD_LSB'(0)}), head_tag, head_row_limit);
-  assign second_now_open = row_open(W'({second, HEAD_LSB'(0)}), head_tag, head_row_limit);
+  assign oldest_now_open = row_open(oldest_word, head_tag, head_row_limit);
+  assign second_now_open = row_open(second_word, head_tag, head_row_limit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_open <= '0;
     end else begin
-      for (int e = 0; e < FIFO_DEPTH; e++) begin
-        if (entry_write[e]) begin
-          entry_open[e] <= row_open(e % 2 == 0 ? even_write_data : odd_write_data,
-                                    head_tag, head_row_limit);
-        end else if (e % 2 == 0 && even_select[e/2]) begin
-          entry_open[e] <= entry_open[e] || (oldest_odd ? second_now_open : oldest_now_open);
-        end else if (e % 2 == 1 && odd_select[e/2]) begin
-          entry_open[e] <= entry_open[e] || (oldest_odd ? oldest_now_open : second_now_open);
+      for (int r = 0; r < BANK_DEPTH; r++) begin
+        if (entry_write[2*r]) begin
+          entry_open[2*r] <= row_open(even_write_data, head_tag, head_row_limit);
+        end else begin
+          entry_open[2*r] <= entry_open[2*r] || window_open(even_bank[r], head_tag)
+                          || (even_select[r] && (oldest_odd ? second_now_open : oldest_now_open));
+        end
+        if (entry_write[2*r+1]) begin
+          entry_open[2*r+1] <= row_open(odd_write_data, head_tag, head_row_limit);
+        end else begin
+          entry_open[2*r+1] <= entry_open[2*r+1] || window_open(odd_bank[r], head_tag)
+                            || (odd_select[r] && (oldest_odd ? oldest_now_open : second_now_open));
         end
       end
     end
   end
 
   // Head flags, compared a clock ahead so that the head priority is read
-  // straight from a register. They lag a head change by one clock, when the
-  // old head has no step left in any FIFO.
+  // straight from a register. They lag a head change by one clock.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_head <= '0;
@@ -296,26 +363,28 @@ module tess_slice
   endfunction
 
   logic [3:0] read_next;
+  logic [3:0] remaining;
 
   assign read_next = advance(read_pointer, granted);
+  assign remaining = fifo_count - 4'(granted);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer  <= '0;
       even_select   <= 5'b00001;
       odd_select    <= 5'b00001;
+      oldest_select <= 10'b1;
       oldest_odd    <= 1'b0;
       write_pointer <= '0;
       fifo_count    <= '0;
-      step_credit   <= '0;
     end else begin
       read_pointer  <= read_next;
       even_select   <= even_rows(read_next);
       odd_select    <= odd_rows(read_next);
+      oldest_select <= entry_one_hot(read_next);
       oldest_odd    <= read_next[0];
       write_pointer <= advance(write_pointer, push_count);
-      fifo_count    <= waiting + 4'(push_count);
-      step_credit   <= granted;
+      fifo_count    <= remaining + 4'(push_count);
     end
   end
 
@@ -377,13 +446,19 @@ module tess_slice
   // generated, is not yet the head and has few rows ahead of it in the
   // queue, because it can then become the head within a few clocks and its
   // steps would queue behind a backlog.
+  // A step waits when it is left over after this clock's requests. The
+  // head wins every lane it asks for, so the count is exact for the head
+  // and errs towards holding while the head flags lag a head change.
   logic current_head;
   logic pacing;
   logic backlog;
+  logic [1:0] requested;
+  logic [3:0] waiting;
 
+  assign requested    = request_head ? 2'(request_first) + 2'(request_second) : 2'd0;
+  assign waiting      = remaining - 4'(requested);
   assign current_head = current_valid && current_tag == head_tag;
-  assign pacing       = current_valid && !current_head && first_open_valid
-                     && current_tag == first_open_tag && slot_near[current_tag[2:0]];
+  assign pacing       = current_valid && !current_head && pace_valid && current_tag == pace_tag;
   assign backlog      = waiting != 4'd0 || drain_backlog
                      || (step_hold && !head_caught_up);
 
@@ -407,14 +482,20 @@ module tess_slice
     || tile_step_data[W + STEP_TAG_LSB +: TAG_WIDTH] == tile_step_data[STEP_TAG_LSB +: TAG_WIDTH]);
 
   a_fifo_bound: assert property (@(posedge clk) disable iff (!rst_n)
-    waiting + 4'(push_count) <= 4'(FIFO_DEPTH));
+    remaining + 4'(push_count) <= 4'(FIFO_DEPTH));
 
   a_grant_order: assert property (@(posedge clk) disable iff (!rst_n)
     (!grant_second || (grant_first && request_second)) && (!grant_first || request_first));
 
-  a_steps_in_order: assert property (@(posedge clk) disable iff (!rst_n)
-    !request_second
-    || second[STEP_INDEX_LSB +: STEP_WIDTH] == oldest[STEP_INDEX_LSB +: STEP_WIDTH] + 1'b1);
+  a_granted_present: assert property (@(posedge clk) disable iff (!rst_n)
+    4'(granted) <= fifo_count);
+
+  a_granted_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+    !granted[1]
+    || second_word[STEP_INDEX_LSB +: STEP_WIDTH] == oldest_word[STEP_INDEX_LSB +: STEP_WIDTH] + 1'b1);
+
+  a_granted_lane: assert property (@(posedge clk) disable iff (!rst_n)
+    granted == 2'd0 || oldest_word[STEP_INDEX_LSB +: 2] == grant_lane);
 
   a_tag_queue: assert property (@(posedge clk) disable iff (!rst_n)
     (tag_count != 4'd0 || !last_arrival) && (tag_count != 4'(TAG_QUEUE) || !handoff_valid));
@@ -445,7 +526,7 @@ module tess_slice
     for (int k = 0; k < 2; k++) begin
       bound_tag[0][k]        <= tile_step_data[k*W + STEP_TAG_LSB +: TAG_WIDTH];
       bound_index[0][k]      <= tile_step_data[k*W + STEP_INDEX_LSB +: STEP_WIDTH];
-      bound_generation[0][k] <= check_generation[tile_step_data[k*W + STEP_TAG_LSB +: 3]];
+      bound_generation[0][k] <= check_generation[tile_step_data[k*W + STEP_TAG_LSB +: TAG_WIDTH]];
       for (int d = 1; d < 8; d++) begin
         bound_tag[d][k]        <= bound_tag[d-1][k];
         bound_index[d][k]      <= bound_index[d-1][k];
@@ -457,17 +538,19 @@ module tess_slice
   for (genvar k = 0; k < 2; k++) begin : g_bound
     a_head_bound: assert property (@(posedge clk) disable iff (!rst_n)
       !bound_valid[7][k]
-      || check_delivered[bound_tag[7][k][2:0]] > bound_index[7][k]
-      || check_generation[bound_tag[7][k][2:0]] != bound_generation[7][k]);
+      || check_delivered[bound_tag[7][k]] > bound_index[7][k]
+      || check_generation[bound_tag[7][k]] != bound_generation[7][k]);
   end
 
-  // Credit loop: a step granted in the clock after it enters the FIFO has
-  // its credit at the tile's port within 5 clocks of leaving the tile.
+  // Credit loop: a step that finds the FIFO empty and is granted in the
+  // clock after it arrives has its credit on step_credit from the next
+  // edge, so it is back in the tile's counter within 4 clocks of leaving the
+  // tile.
   logic [15:0]      arrived_total;
   logic [15:0]      credited_total;
   logic [1:0]       arrived_last;
-  logic [3:0]       credit_valid;
-  logic [3:0][15:0] credit_due;
+  logic [1:0]       credit_valid;
+  logic [1:0][15:0] credit_due;
   logic [15:0]      credit_margin;
 
   always_ff @(posedge clk) begin
@@ -480,23 +563,19 @@ module tess_slice
       arrived_total   <= arrived_total + 16'(push_count);
       credited_total  <= credited_total + 16'(step_credit);
       arrived_last    <= push_count;
-      credit_valid[0] <= fifo_count == 4'(arrived_last) && granted != 2'd0;
-      for (int d = 1; d < 4; d++) begin
-        credit_valid[d] <= credit_valid[d-1];
-      end
+      credit_valid[0] <= remaining == 4'(arrived_last) && grant_first;
+      credit_valid[1] <= credit_valid[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    credit_due[0] <= arrived_total - 16'(arrived_last) + 16'(granted);
-    for (int d = 1; d < 4; d++) begin
-      credit_due[d] <= credit_due[d-1];
-    end
+    credit_due[0] <= arrived_total - 16'(arrived_last) + 16'(grant_first) + 16'(grant_second);
+    credit_due[1] <= credit_due[0];
   end
 
-  assign credit_margin = credited_total - credit_due[3];
+  assign credit_margin = credited_total - credit_due[1];
 
   a_credit_loop: assert property (@(posedge clk) disable iff (!rst_n)
-    !credit_valid[3] || !credit_margin[15]);
+    !credit_valid[1] || !credit_margin[15]);
 
 endmodule
