@@ -66,10 +66,13 @@ module apb_slave (
 
   logic crossing_reset;
 
+  // The request toggle is cleared only once the clk end has acknowledged
+  // the flag, and the flag falls a clock later, so the clk end is still in
+  // reset when the cleared toggle reaches it and never performs it.
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
       bus_flag <= 1'b1;
-    end else if (core_acknowledge_sync) begin
+    end else if (core_acknowledge_sync && !request_toggle) begin
       bus_flag <= 1'b0;
     end
   end
@@ -98,7 +101,6 @@ module apb_slave (
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
       busy           <= 1'b0;
-      request_toggle <= 1'b0;
       ready_register <= 1'b0;
       apb_slverr     <= 1'b0;
       apb_rdata      <= '0;
@@ -106,6 +108,9 @@ module apb_slave (
       ready_register <= 1'b0;
       if (crossing_reset) begin
         busy <= 1'b0;
+        if (core_acknowledge_sync) begin
+          request_toggle <= 1'b0;
+        end
         if (access) begin
           ready_register <= 1'b1;
           apb_slverr     <= 1'b1;
