@@ -104,7 +104,8 @@ module tess
   // ==========================================================================
 
   logic [TAG_WIDTH-1:0]                  head_tag;
-  logic [11:0]                           head_row_limit;
+  logic [TAG_WIDTH-1:0]                  head_tag_next;
+  logic [11:0]                           row_limit_next;
   logic                                  pace_valid;
   logic [TAG_WIDTH-1:0]                  pace_tag;
   logic                                  head_caught_up;
@@ -162,7 +163,8 @@ module tess
       .handoff_valid   (handoff_valid[t]),
       .handoff_tag     (handoff_tag),
       .head_tag        (head_tag),
-      .head_row_limit  (head_row_limit),
+      .head_tag_next   (head_tag_next),
+      .row_limit_next  (row_limit_next),
       .pace_valid      (pace_valid),
       .pace_tag        (pace_tag),
       .head_caught_up  (head_caught_up),
@@ -300,7 +302,8 @@ module tess
     .read_address        (read_address),
     .read_data           (read_data),
     .head_tag            (head_tag),
-    .head_row_limit      (head_row_limit),
+    .head_tag_next       (head_tag_next),
+    .row_limit_next      (row_limit_next),
     .pace_valid          (pace_valid),
     .pace_tag            (pace_tag),
     .head_caught_up      (head_caught_up),

@@ -43,7 +43,8 @@ module tess_drain
 
   // Head state for the slices
   output logic [TAG_WIDTH-1:0]                  head_tag,
-  output logic [11:0]                           head_row_limit,
+  output logic [TAG_WIDTH-1:0]                  head_tag_next,
+  output logic [11:0]                           row_limit_next,
   output logic                                  pace_valid,
   output logic [TAG_WIDTH-1:0]                  pace_tag,
   output logic                                  head_caught_up,
@@ -71,7 +72,9 @@ module tess_drain
 
   // A tag is busy from its assignment until the head passes it. Patches t
   // and t + 8 share a slot, and the slot counters belong to the tag in the
-  // window of eight from the head, so they are cleared when the head passes.
+  // window of eight from the head. Passing the head clears them a clock
+  // later, which is safe because patch t + 8 writes no earlier than five
+  // clocks after the head moves.
   logic [TAGS-1:0]                  tag_busy;
   logic [TAGS-1:0]                  tag_culled;
   logic [TAGS-1:0]                  last_seen;
@@ -79,14 +82,43 @@ module tess_drain
   logic [SLOTS-1:0]                 last_written;
   logic [SLOTS-1:0]                 slot_busy;
   logic [SLOTS-1:0]                 slot_culled;
+  logic [SLOTS-1:0][2:0]            slot_writes;
+  logic [SLOTS-1:0]                 slot_last;
 
   logic [2:0]            head_slot;
   logic [TAG_WIDTH-1:0]  output_tag;
   logic [STEP_WIDTH-1:0] sent;
   logic [2:0]            pending;
   logic                  advance;
+  logic                  passed;
+  logic [TAG_WIDTH-1:0]  passed_tag;
 
   assign head_slot = head_tag[2:0];
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_writes[s] = '0;
+      slot_last[s]   = 1'b0;
+      for (int l = 0; l < NUM_LANES; l++) begin
+        if (lane_write_valid[l] && lane_write_slot[l] == 3'(s)) begin
+          slot_writes[s] = slot_writes[s] + 3'd1;
+          slot_last[s]   = slot_last[s] || lane_write_last[l];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      passed <= 1'b0;
+    end else begin
+      passed <= advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    passed_tag <= head_tag;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -104,7 +136,7 @@ module tess_drain
           tag_busy[t]   <= 1'b1;
           tag_culled[t] <= assign_culled;
           last_seen[t]  <= 1'b0;
-        end else if (advance && head_tag == TAG_WIDTH'(t)) begin
+        end else if (passed && passed_tag == TAG_WIDTH'(t)) begin
           tag_busy[t] <= 1'b0;
         end
       end
@@ -117,22 +149,12 @@ module tess_drain
       last_written <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        logic [2:0] writes;
-        logic       last;
-        writes = '0;
-        last   = 1'b0;
-        for (int l = 0; l < NUM_LANES; l++) begin
-          if (lane_write_valid[l] && lane_write_slot[l] == 3'(s)) begin
-            writes = writes + 3'd1;
-            last   = last || lane_write_last[l];
-          end
-        end
-        if (advance && head_slot == 3'(s)) begin
+        if (passed && passed_tag[2:0] == 3'(s)) begin
           written[s]      <= '0;
           last_written[s] <= 1'b0;
         end else begin
-          written[s] <= written[s] + STEP_WIDTH'(writes);
-          if (last) begin
+          written[s] <= written[s] + STEP_WIDTH'(slot_writes[s]);
+          if (slot_last[s]) begin
             last_written[s] <= 1'b1;
           end
         end
@@ -149,6 +171,10 @@ module tess_drain
       slot_culled[s] = tag_culled[tag];
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Head pacing
+  // --------------------------------------------------------------------------
 
   // Oldest patch still being generated, from the head on
   logic                 first_open_valid;
@@ -187,15 +213,16 @@ module tess_drain
   endfunction
 
   logic [SLOTS-1:0][3:0] rows_left;
+  logic [6:0]            head_unread;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       logic [STEP_WIDTH-1:0] rows;
       rows = (written[s] + STEP_WIDTH'(3)) >> 2;
       if (head_slot == 3'(s)) begin
-        rows = (written[s] == sent) ? '0 : rows - (sent >> 2);
+        rows = STEP_WIDTH'((9'(head_unread) + 9'(sent[1:0]) + 9'd3) >> 2);
       end
-      if (!slot_busy[s]) begin
+      if (!slot_busy[s] || (passed && passed_tag[2:0] == 3'(s))) begin
         rows_left[s] <= '0;
       end else if (slot_culled[s]) begin
         rows_left[s] <= 4'd1;
@@ -240,56 +267,93 @@ module tess_drain
   // Read issue
   // --------------------------------------------------------------------------
 
-  logic [STEP_WIDTH-1:0] head_written;
+  // The head's own state is kept in registers, with the count of written
+  // steps not yet read, so that issue and the last beat are decided from a
+  // few flops. When the head moves, the next slot's counters are loaded.
+  logic                  head_complete;
   logic                  head_live;
   logic                  release_culled;
   logic                  available;
   logic                  room;
   logic                  issue;
-  logic [STEP_WIDTH-1:0] row_next;
+  logic [2:0]            row_space;
+  logic [2:0]            take;
+  logic                  row_done;
   logic [STEP_WIDTH-1:0] sent_after;
   logic                  last_beat;
-  logic [STEP_WIDTH-1:0] sent_next;
-  logic [STEP_WIDTH-1:0] last_step;
   logic [3:0]            step_mask;
 
-  assign head_written   = written[head_slot];
-  assign head_live      = tag_busy[head_tag] && !tag_culled[head_tag];
-  assign release_culled = tag_busy[head_tag] && tag_culled[head_tag];
-  assign available      = head_live && head_written != sent;
-  assign room           = pending < 3'(BEATS_AHEAD);
-  assign issue          = available && room;
-
-  assign row_next   = {sent[STEP_WIDTH-1:2] + 1'b1, 2'b00};
-  assign sent_after = (head_written >= row_next) ? row_next : head_written;
-  assign last_beat  = issue && last_written[head_slot] && sent_after == head_written;
+  assign row_space  = 3'd4 - 3'(sent[1:0]);
+  assign take       = (head_unread < 7'(row_space)) ? head_unread[2:0] : row_space;
+  assign row_done   = take == row_space;
+  assign available  = head_live && head_unread != '0;
+  assign room       = pending < 3'(BEATS_AHEAD);
+  assign issue      = available && room;
+  assign last_beat  = issue && head_complete && head_unread <= 7'(row_space);
   assign advance    = release_culled || last_beat;
-  assign sent_next  = advance ? '0 : issue ? sent_after : sent;
-  assign last_step  = sent_after - 1'b1;
+  assign sent_after = sent + STEP_WIDTH'(take);
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      step_mask[p] = 2'(p) >= sent[1:0] && 2'(p) <= last_step[1:0];
+      step_mask[p] = 3'(p) >= 3'(sent[1:0]) && 3'(p) < 3'(sent[1:0]) + take;
     end
   end
 
-  assign read_enable  = issue;
+  // The banks read whenever the head is live, and only issued reads are
+  // kept, so the read enable comes straight from a register.
+  assign read_enable  = head_live;
   assign read_address = {head_slot, sent[5:2]};
+
+  logic [TAG_WIDTH-1:0] next_head;
+  logic [2:0]           next_slot;
+  logic [11:0]          head_row_limit;
+  logic                 stay_busy;
+  logic                 stay_culled;
+  logic                 next_busy;
+  logic                 next_culled;
+
+  assign next_head   = head_tag + 1'b1;
+  assign next_slot   = next_head[2:0];
+  assign stay_busy   = tag_busy[head_tag] || (assign_valid && assign_tag == head_tag);
+  assign stay_culled = (assign_valid && assign_tag == head_tag) ? assign_culled : tag_culled[head_tag];
+  assign next_busy   = tag_busy[next_head] || (assign_valid && assign_tag == next_head);
+  assign next_culled = (assign_valid && assign_tag == next_head) ? assign_culled : tag_culled[next_head];
+
+  // The slices register the next head state themselves, so each of them
+  // holds a copy that moves with the drain's own registers.
+  assign head_tag_next  = advance ? next_head : head_tag;
+  assign row_limit_next = advance ? 12'd16 : head_row_limit + 12'(issue && row_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_tag       <= '0;
       sent           <= '0;
+      head_unread    <= '0;
+      head_complete      <= 1'b0;
+      head_live      <= 1'b0;
+      release_culled <= 1'b0;
       head_row_limit <= 12'd16;
       head_caught_up <= 1'b1;
       drain_backlog  <= 1'b0;
       culled_release_valid <= 1'b0;
     end else begin
       if (advance) begin
-        head_tag <= head_tag + 1'b1;
+        head_tag       <= next_head;
+        sent           <= '0;
+        head_unread    <= 7'(written[next_slot] + STEP_WIDTH'(slot_writes[next_slot]));
+        head_complete      <= last_written[next_slot] || slot_last[next_slot];
+        head_live      <= next_busy && !next_culled;
+        release_culled <= next_busy && next_culled;
+      end else begin
+        if (issue) begin
+          sent <= sent_after;
+        end
+        head_unread    <= head_unread + 7'(slot_writes[head_slot]) - (issue ? 7'(take) : 7'd0);
+        head_complete      <= head_complete || slot_last[head_slot];
+        head_live      <= stay_busy && !stay_culled;
+        release_culled <= stay_busy && stay_culled;
       end
-      sent           <= sent_next;
-      head_row_limit <= {1'b0, sent_next[STEP_WIDTH-1:2]} + 12'd16;
+      head_row_limit <= row_limit_next;
       head_caught_up <= !available;
       drain_backlog  <= available && !room;
       culled_release_valid <= release_culled;
@@ -514,8 +578,8 @@ module tess_drain
   a_pending_bound: assert property (@(posedge clk) disable iff (!rst_n)
     pending <= 3'(BEATS_AHEAD));
 
-  a_written_order: assert property (@(posedge clk) disable iff (!rst_n)
-    !head_live || sent <= head_written);
+  a_unread_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    head_unread <= 7'd64);
 
   a_beat_kept: assert property (@(posedge clk) disable iff (!rst_n)
     !rec_valid || rec_keep != '0);

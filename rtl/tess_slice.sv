@@ -27,7 +27,8 @@ module tess_slice
 
   // Queue state
   input  logic [TAG_WIDTH-1:0]                head_tag,
-  input  logic [11:0]                         head_row_limit,
+  input  logic [TAG_WIDTH-1:0]                head_tag_next,
+  input  logic [11:0]                         row_limit_next,
   input  logic                                pace_valid,
   input  logic [TAG_WIDTH-1:0]                pace_tag,
   input  logic                                head_caught_up,
@@ -95,6 +96,22 @@ module tess_slice
       tile_free <= 1'b0;
     end else begin
       tile_free <= tile_in_ready;
+    end
+  end
+
+  // Local copies of the drain's head tag and row limit, loaded in the same
+  // edge as the drain's own, so that the head state fans out from a
+  // register in each slice
+  logic [TAG_WIDTH-1:0] local_head;
+  logic [11:0]          local_limit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      local_head  <= '0;
+      local_limit <= 12'd16;
+    end else begin
+      local_head  <= head_tag_next;
+      local_limit <= row_limit_next;
     end
   end
 
@@ -317,8 +334,8 @@ module tess_slice
   logic oldest_now_open;
   logic second_now_open;
 
-  assign oldest_now_open = row_open(oldest_word, head_tag, head_row_limit);
-  assign second_now_open = row_open(second_word, head_tag, head_row_limit);
+  assign oldest_now_open = row_open(oldest_word, local_head, local_limit);
+  assign second_now_open = row_open(second_word, local_head, local_limit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -326,15 +343,15 @@ module tess_slice
     end else begin
       for (int r = 0; r < BANK_DEPTH; r++) begin
         if (entry_write[2*r]) begin
-          entry_open[2*r] <= row_open(even_write_data, head_tag, head_row_limit);
+          entry_open[2*r] <= row_open(even_write_data, local_head, local_limit);
         end else begin
-          entry_open[2*r] <= entry_open[2*r] || window_open(even_bank[r], head_tag)
+          entry_open[2*r] <= entry_open[2*r] || window_open(even_bank[r], local_head)
                           || (even_select[r] && (oldest_odd ? second_now_open : oldest_now_open));
         end
         if (entry_write[2*r+1]) begin
-          entry_open[2*r+1] <= row_open(odd_write_data, head_tag, head_row_limit);
+          entry_open[2*r+1] <= row_open(odd_write_data, local_head, local_limit);
         end else begin
-          entry_open[2*r+1] <= entry_open[2*r+1] || window_open(odd_bank[r], head_tag)
+          entry_open[2*r+1] <= entry_open[2*r+1] || window_open(odd_bank[r], local_head)
                             || (odd_select[r] && (oldest_odd ? oldest_now_open : second_now_open));
         end
       end
@@ -349,9 +366,9 @@ module tess_slice
     end else begin
       for (int r = 0; r < BANK_DEPTH; r++) begin
         entry_head[2*r]   <= (entry_write[2*r] ? even_write_data[STEP_TAG_LSB +: TAG_WIDTH]
-                                               : even_bank[r][STEP_TAG_LSB +: TAG_WIDTH]) == head_tag;
+                                               : even_bank[r][STEP_TAG_LSB +: TAG_WIDTH]) == local_head;
         entry_head[2*r+1] <= (entry_write[2*r+1] ? odd_write_data[STEP_TAG_LSB +: TAG_WIDTH]
-                                                 : odd_bank[r][STEP_TAG_LSB +: TAG_WIDTH]) == head_tag;
+                                                 : odd_bank[r][STEP_TAG_LSB +: TAG_WIDTH]) == local_head;
       end
     end
   end
@@ -457,7 +474,7 @@ module tess_slice
 
   assign requested    = request_head ? 2'(request_first) + 2'(request_second) : 2'd0;
   assign waiting      = remaining - 4'(requested);
-  assign current_head = current_valid && current_tag == head_tag;
+  assign current_head = current_valid && current_tag == local_head;
   assign pacing       = current_valid && !current_head && pace_valid && current_tag == pace_tag;
   assign backlog      = waiting != 4'd0 || drain_backlog
                      || (step_hold && !head_caught_up);
