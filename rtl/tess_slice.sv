@@ -55,7 +55,7 @@ module tess_slice
 
   localparam int BANK_DEPTH = FIFO_DEPTH / 2;
   localparam int TAG_QUEUE  = 8;
-  localparam int LOOK_AHEAD = 4;
+  localparam int LOOK_AHEAD = 2;
 
   // --------------------------------------------------------------------------
   // Queue row check
@@ -125,7 +125,9 @@ module tess_slice
   logic                  oldest_odd;
 
   // Row selects of the two read ports, registered one-hot so that the
-  // read sits at the start of the path to the lanes
+  // read sits at the start of the path to the lanes. They show the oldest
+  // two entries as they were in the last clock, which are the steps that
+  // the grant register holds.
   function automatic logic [BANK_DEPTH-1:0] odd_rows(input logic [3:0] pointer);
     for (int r = 0; r < BANK_DEPTH; r++) begin
       odd_rows[r] = pointer[3:1] == 3'(r);
@@ -163,10 +165,10 @@ module tess_slice
 
   // The grant is registered here at edge 2 as the count of steps granted,
   // which is also the credit returned to the tile, and the lane of the
-  // first. The granted steps are the oldest two until the pointers move at
-  // the next edge.
+  // first.
   logic [1:0] grant_lane;
   logic [1:0] granted;
+  logic       head_popped;
 
   assign granted = step_credit;
 
@@ -196,9 +198,10 @@ module tess_slice
   // Lane requests
   // --------------------------------------------------------------------------
 
-  // The steps granted at the last edge are still in the FIFO, so the
-  // request is made for the steps after them. Entry flags are read for the
-  // first four positions from the oldest and picked by the grant count.
+  // A step is granted exactly once. The head wins every lane it asks for,
+  // so its slice pops the requested steps at the grant edge. Any other
+  // slice pops when the grant register returns and does not request in
+  // that clock.
   logic [FIFO_DEPTH-1:0] entry_open;
   logic [FIFO_DEPTH-1:0] entry_head;
   logic [FIFO_DEPTH-1:0] entry_last;
@@ -244,17 +247,23 @@ module tess_slice
   logic second_valid;
   logic second_open;
 
-  always_comb begin
-    oldest_valid = ahead_valid[granted];
-    oldest_open  = ahead_open[granted];
-    oldest_head  = ahead_head[granted];
-    oldest_last  = ahead_last[granted];
-    request_lane = ahead_lane[granted];
-    second_valid = ahead_valid[granted + 2'd1];
-    second_open  = ahead_open[granted + 2'd1];
-  end
+  logic [1:0] late_pop;
+  logic [1:0] head_pop;
+  logic [1:0] popped;
 
-  assign request_first  = oldest_valid && oldest_open;
+  assign oldest_valid = ahead_valid[0];
+  assign oldest_open  = ahead_open[0];
+  assign oldest_head  = ahead_head[0];
+  assign oldest_last  = ahead_last[0];
+  assign request_lane = ahead_lane[0];
+  assign second_valid = ahead_valid[1];
+  assign second_open  = ahead_open[1];
+
+  assign late_pop = head_popped ? 2'd0 : granted;
+  assign head_pop = request_head ? 2'(request_first) + 2'(request_second) : 2'd0;
+  assign popped   = late_pop + head_pop;
+
+  assign request_first  = oldest_valid && oldest_open && late_pop == 2'd0;
   assign request_second = request_first && second_valid && !oldest_last && second_open;
   assign request_head   = oldest_valid && oldest_head;
 
@@ -382,8 +391,8 @@ module tess_slice
   logic [3:0] read_next;
   logic [3:0] remaining;
 
-  assign read_next = advance(read_pointer, granted);
-  assign remaining = fifo_count - 4'(granted);
+  assign read_next = advance(read_pointer, popped);
+  assign remaining = fifo_count - 4'(popped);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -392,14 +401,16 @@ module tess_slice
       odd_select    <= 5'b00001;
       oldest_select <= 10'b1;
       oldest_odd    <= 1'b0;
+      head_popped   <= 1'b0;
       write_pointer <= '0;
       fifo_count    <= '0;
     end else begin
       read_pointer  <= read_next;
-      even_select   <= even_rows(read_next);
-      odd_select    <= odd_rows(read_next);
+      even_select   <= even_rows(read_pointer);
+      odd_select    <= odd_rows(read_pointer);
       oldest_select <= entry_one_hot(read_next);
-      oldest_odd    <= read_next[0];
+      oldest_odd    <= read_pointer[0];
+      head_popped   <= head_pop != 2'd0;
       write_pointer <= advance(write_pointer, push_count);
       fifo_count    <= remaining + 4'(push_count);
     end
@@ -463,17 +474,14 @@ module tess_slice
   // generated, is not yet the head and has few rows ahead of it in the
   // queue, because it can then become the head within a few clocks and its
   // steps would queue behind a backlog.
-  // A step waits when it is left over after this clock's requests. The
-  // head wins every lane it asks for, so the count is exact for the head
-  // and errs towards holding while the head flags lag a head change.
+  // A step waits when it is left over after this clock's pops, which
+  // take every step that the head requests
   logic current_head;
   logic pacing;
   logic backlog;
-  logic [1:0] requested;
   logic [3:0] waiting;
 
-  assign requested    = request_head ? 2'(request_first) + 2'(request_second) : 2'd0;
-  assign waiting      = remaining - 4'(requested);
+  assign waiting      = remaining;
   assign current_head = current_valid && current_tag == local_head;
   assign pacing       = current_valid && !current_head && pace_valid && current_tag == pace_tag;
   assign backlog      = waiting != 4'd0 || drain_backlog
@@ -505,7 +513,10 @@ module tess_slice
     (!grant_second || (grant_first && request_second)) && (!grant_first || request_first));
 
   a_granted_present: assert property (@(posedge clk) disable iff (!rst_n)
-    4'(granted) <= fifo_count);
+    4'(late_pop) <= fifo_count);
+
+  a_head_pop_granted: assert property (@(posedge clk) disable iff (!rst_n)
+    !request_head || (grant_first == request_first && grant_second == request_second));
 
   a_granted_in_order: assert property (@(posedge clk) disable iff (!rst_n)
     !granted[1]
@@ -580,7 +591,7 @@ module tess_slice
       arrived_total   <= arrived_total + 16'(push_count);
       credited_total  <= credited_total + 16'(step_credit);
       arrived_last    <= push_count;
-      credit_valid[0] <= remaining == 4'(arrived_last) && grant_first;
+      credit_valid[0] <= fifo_count - 4'(late_pop) == 4'(arrived_last) && grant_first;
       credit_valid[1] <= credit_valid[0];
     end
   end
