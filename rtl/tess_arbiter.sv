@@ -20,6 +20,16 @@ module tess_arbiter
   output logic [NUM_LANES-1:0]                 lane_valid
 );
 
+  // The grant register at edge 2 sits here, next to the arbitration. A
+  // slice that was granted as a non-head slice pops only when this register
+  // returns, so it is left out of the next clock's arbitration.
+  logic [NUM_TILES-1:0] win_first;
+  logic [NUM_TILES-1:0] win_second;
+  logic [NUM_TILES-1:0] head_granted;
+  logic [NUM_TILES-1:0] popping;
+
+  assign popping = grant_first & ~head_granted;
+
   localparam int N = NUM_TILES;
 
   // --------------------------------------------------------------------------
@@ -74,8 +84,9 @@ module tess_arbiter
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
       for (int s = 0; s < N; s++) begin
-        candidate[l][s] = (request_first[s] && request_lane[s] == 2'(l))
-                       || (request_head[s] && request_second[s] && request_lane[s] == 2'(l - 1));
+        candidate[l][s] = !popping[s]
+                       && ((request_first[s] && request_lane[s] == 2'(l))
+                           || (request_head[s] && request_second[s] && request_lane[s] == 2'(l - 1)));
       end
     end
   end
@@ -104,7 +115,7 @@ module tess_arbiter
           end
         end
       end
-      first_any[l] = |first_win[l];
+      first_any[l] = |candidate[l];
     end
   end
 
@@ -124,16 +135,28 @@ module tess_arbiter
 
   always_comb begin
     for (int s = 0; s < N; s++) begin
-      grant_first[s]  = 1'b0;
-      grant_second[s] = 1'b0;
+      win_first[s]  = 1'b0;
+      win_second[s] = 1'b0;
       for (int l = 0; l < NUM_LANES; l++) begin
         if (request_lane[s] == 2'(l)) begin
-          grant_first[s] = grant_first[s] || first_win[l][s];
+          win_first[s] = win_first[s] || first_win[l][s];
         end
         if (request_lane[s] == 2'(l - 1)) begin
-          grant_second[s] = grant_second[s] || first_win[l][s] || second_win[l][s];
+          win_second[s] = win_second[s] || first_win[l][s] || second_win[l][s];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_first  <= '0;
+      grant_second <= '0;
+      head_granted <= '0;
+    end else begin
+      grant_first  <= win_first;
+      grant_second <= win_second;
+      head_granted <= win_first & request_head;
     end
   end
 
@@ -181,10 +204,10 @@ module tess_arbiter
     ((request_head & request_first) & ((request_head & request_first) - 1'b1)) == '0);
 
   a_head_wins: assert property (@(posedge clk) disable iff (!rst_n)
-    ((request_head & request_first) & ~grant_first) == '0
-    && ((request_head & request_second) & ~grant_second) == '0);
+    ((request_head & request_first & ~popping) & ~win_first) == '0
+    && ((request_head & request_second & ~popping) & ~win_second) == '0);
 
   a_second_needs_first: assert property (@(posedge clk) disable iff (!rst_n)
-    (grant_second & ~grant_first) == '0);
+    (win_second & ~win_first) == '0);
 
 endmodule

@@ -163,22 +163,15 @@ module tess_slice
   // Grant register and pocket multiplexers
   // --------------------------------------------------------------------------
 
-  // The grant is registered here at edge 2 as the count of steps granted,
-  // which is also the credit returned to the tile, and the lane of the
-  // first.
+  // The grant arrives from the arbiter's register at edge 2. Its count is
+  // the credit returned to the tile, and the lane of the first step is
+  // registered here with it.
   logic [1:0] grant_lane;
   logic [1:0] granted;
-  logic       head_popped;
+  logic [1:0] head_popped;
 
-  assign granted = step_credit;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      step_credit <= '0;
-    end else begin
-      step_credit <= 2'(grant_first) + 2'(grant_second);
-    end
-  end
+  assign granted     = 2'(grant_first) + 2'(grant_second);
+  assign step_credit = granted;
 
   always_ff @(posedge clk) begin
     grant_lane <= request_lane;
@@ -259,11 +252,11 @@ module tess_slice
   assign second_valid = ahead_valid[1];
   assign second_open  = ahead_open[1];
 
-  assign late_pop = head_popped ? 2'd0 : granted;
-  assign head_pop = request_head ? 2'(request_first) + 2'(request_second) : 2'd0;
+  assign late_pop = (head_popped != 2'd0) ? 2'd0 : granted;
+  assign head_pop = (request_head && late_pop == 2'd0) ? 2'(request_first) + 2'(request_second) : 2'd0;
   assign popped   = late_pop + head_pop;
 
-  assign request_first  = oldest_valid && oldest_open && late_pop == 2'd0;
+  assign request_first  = oldest_valid && oldest_open;
   assign request_second = request_first && second_valid && !oldest_last && second_open;
   assign request_head   = oldest_valid && oldest_head;
 
@@ -401,7 +394,7 @@ module tess_slice
       odd_select    <= 5'b00001;
       oldest_select <= 10'b1;
       oldest_odd    <= 1'b0;
-      head_popped   <= 1'b0;
+      head_popped   <= '0;
       write_pointer <= '0;
       fifo_count    <= '0;
     end else begin
@@ -410,7 +403,7 @@ module tess_slice
       odd_select    <= odd_rows(read_pointer);
       oldest_select <= entry_one_hot(read_next);
       oldest_odd    <= read_pointer[0];
-      head_popped   <= head_pop != 2'd0;
+      head_popped   <= head_pop;
       write_pointer <= advance(write_pointer, push_count);
       fifo_count    <= remaining + 4'(push_count);
     end
@@ -509,14 +502,12 @@ module tess_slice
   a_fifo_bound: assert property (@(posedge clk) disable iff (!rst_n)
     remaining + 4'(push_count) <= 4'(FIFO_DEPTH));
 
-  a_grant_order: assert property (@(posedge clk) disable iff (!rst_n)
-    (!grant_second || (grant_first && request_second)) && (!grant_first || request_first));
 
   a_granted_present: assert property (@(posedge clk) disable iff (!rst_n)
     4'(late_pop) <= fifo_count);
 
   a_head_pop_granted: assert property (@(posedge clk) disable iff (!rst_n)
-    !request_head || (grant_first == request_first && grant_second == request_second));
+    head_popped == 2'd0 || granted == head_popped);
 
   a_granted_in_order: assert property (@(posedge clk) disable iff (!rst_n)
     !granted[1]
@@ -570,8 +561,8 @@ module tess_slice
       || check_generation[bound_tag[7][k]] != bound_generation[7][k]);
   end
 
-  // Credit loop: a step that finds the FIFO empty and is granted in the
-  // clock after it arrives has its credit on step_credit from the next
+  // Credit loop: a head step that finds the FIFO empty is granted in the
+  // clock after it arrives and has its credit on step_credit from the grant
   // edge, so it is back in the tile's counter within 4 clocks of leaving the
   // tile.
   logic [15:0]      arrived_total;
@@ -591,13 +582,13 @@ module tess_slice
       arrived_total   <= arrived_total + 16'(push_count);
       credited_total  <= credited_total + 16'(step_credit);
       arrived_last    <= push_count;
-      credit_valid[0] <= fifo_count - 4'(late_pop) == 4'(arrived_last) && grant_first;
+      credit_valid[0] <= fifo_count - 4'(late_pop) == 4'(arrived_last) && head_pop != 2'd0;
       credit_valid[1] <= credit_valid[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    credit_due[0] <= arrived_total - 16'(arrived_last) + 16'(grant_first) + 16'(grant_second);
+    credit_due[0] <= arrived_total - 16'(arrived_last) + 16'(head_pop);
     credit_due[1] <= credit_due[0];
   end
 
