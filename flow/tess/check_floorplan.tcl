@@ -341,7 +341,7 @@ proc walk_chain {block input output} {
         set next [[$inst findITerm QN] getNet]
         break
       }
-      if {[$iterm isInputSignal] && [[$inst getMaster] getName] ne "tess_tile" && [string match BUF* [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [[$inst getMaster] getName] ne "tess_tile" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         set next [[$inst findITerm Y] getNet]
       }
     }
@@ -392,7 +392,7 @@ proc buffered_port {net port upstream} {
     set next "NULL"
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
       if {$upstream && [$iterm isOutputSignal]} { set next [[$inst findITerm A] getNet] }
       if {!$upstream && [$iterm isInputSignal]} { set next [[$inst findITerm Y] getNet] }
     }

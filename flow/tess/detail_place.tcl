@@ -7,8 +7,14 @@ source $::env(TOP_DIR)/load.tcl
 load_stage 6_scan_stitch
 
 set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Sign-off wants a buffer at every port that switches. Repair also sees no
+# slew limit on a bare output port, so the stitched chains' last wires to
+# the west edge would stay unbuffered.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 0 -max_passes 10
 
 detailed_placement
 optimize_mirroring

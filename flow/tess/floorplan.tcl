@@ -107,7 +107,9 @@ set spine_height  [snap_up 60.0 $row_height]
 set bank_channel  14.0
 set bank_halo     2.0
 
-set tile_pitch [snap_down [expr {$tile_width + $tile_gap}] 0.108]
+# place_macro moves each tile onto its pins' tracks by up to 0.04 um, so the
+# pitch keeps 0.1 um below the largest gap.
+set tile_pitch [snap_down [expr {$tile_width + $tile_gap - 0.1}] 0.108]
 set tile_gap   [expr {$tile_pitch - $tile_width}]
 set south_top  [snap_up $tile_height $row_height]
 set north_y    [expr {$south_top + $spine_height}]

@@ -25,6 +25,9 @@ proc load_views {} {
     read_lef $lef
   }
   read_lef $::env(TOP_BANK_LEF)
+  if {![file exists $::env(TOP_TILE_LEF)]} {
+    error "no abstract of tess_tile at $::env(TOP_TILE_LEF)"
+  }
   read_lef $::env(TOP_TILE_LEF)
   load_libraries
 }
@@ -62,6 +65,8 @@ proc load_stage {name} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   read_sdc_strict $::env(TOP_FUNC_SDC)
+  # The platform's bars for repair and port buffering, as in synthesis
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 }
 
 proc save_stage {name} {

@@ -78,7 +78,9 @@ TOP_OPENROAD = mkdir -p $(TOP_DB) $(TOP_LOGS) $(TOP_REPORTS) && \
                openroad -no_init -no_splash -exit -threads $(THREADS)
 top_stage    = $(TOP_OPENROAD) $(TOP_DIR)/$(1).tcl 2>&1 | tee $(TOP_LOGS)/$(2).log; test $${PIPESTATUS[0]} -eq 0
 
-TOP_VIEWS := $(TOP_TECH_LEF) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_DIR)/load.tcl
+# The tile's views are read, never made here: as prerequisites they would
+# start the tile's own rules from the root Makefile.
+TOP_VIEWS := $(TOP_TECH_LEF) $(TOP_DIR)/load.tcl
 
 $(TOP_DB)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_VIEWS) $(TOP_DIR)/floorplan.tcl $(TOP_FUNC_SDC)
 	$(call top_stage,floorplan,2_floorplan)
