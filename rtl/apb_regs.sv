@@ -100,6 +100,22 @@ module apb_regs (
   // Access decode
   // --------------------------------------------------------------------------
 
+  // The held request is copied into clk flops every clock. It is stable
+  // from before the request toggle changes, so the copy is settled by the
+  // time the synchronized toggle arrives, and the access decode starts at
+  // clk registers rather than across the crossing.
+  logic        bus_write;
+  logic [9:0]  bus_address;
+  logic [31:0] bus_wdata;
+  logic [3:0]  bus_strb;
+
+  always_ff @(posedge clk) begin
+    bus_write   <= held_write;
+    bus_address <= held_address;
+    bus_wdata   <= held_wdata;
+    bus_strb    <= held_strb;
+  end
+
   logic        perform;
   logic        write_access;
   logic [31:0] byte_mask;
@@ -113,14 +129,14 @@ module apb_regs (
   logic [COUNTERS-1:0]          counter_write;
 
   assign perform      = !crossing_reset && request_sync != acknowledge_toggle;
-  assign write_access = perform && held_write;
+  assign write_access = perform && bus_write;
 
-  assign byte_mask = {{8{held_strb[3]}}, {8{held_strb[2]}}, {8{held_strb[1]}}, {8{held_strb[0]}}};
+  assign byte_mask = {{8{bus_strb[3]}}, {8{bus_strb[2]}}, {8{bus_strb[1]}}, {8{bus_strb[0]}}};
 
   always_comb begin
     mapped     = 1'b1;
     read_value = '0;
-    case (held_address)
+    case (bus_address)
       ADDRESS_ID:        read_value = UNIT_ID;
       ADDRESS_CONTROL:   read_value = {31'd0, count_enable};
       ADDRESS_STATUS:    read_value = {19'd0, patches_in_flight, tiles_holding};
@@ -144,7 +160,7 @@ module apb_regs (
     end else if (perform) begin
       acknowledge_toggle <= request_sync;
       response_error     <= !mapped;
-      response_rdata     <= held_write ? '0 : read_value;
+      response_rdata     <= bus_write ? '0 : read_value;
     end
   end
 
@@ -155,8 +171,8 @@ module apb_regs (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       count_enable <= 1'b1;
-    end else if (write_access && held_address == ADDRESS_CONTROL && held_strb[0]) begin
-      count_enable <= held_wdata[0];
+    end else if (write_access && bus_address == ADDRESS_CONTROL && bus_strb[0]) begin
+      count_enable <= bus_wdata[0];
     end
   end
 
@@ -166,7 +182,7 @@ module apb_regs (
 
     clock_gate u_gate (
       .clk      (clk),
-      .enable   ((write_access && held_address == ADDRESS_SCRATCH && held_strb[b]) || !reset_n),
+      .enable   ((write_access && bus_address == ADDRESS_SCRATCH && bus_strb[b]) || !reset_n),
       .scan_en  (scan_en),
       .gated_clk(byte_clock)
     );
@@ -175,7 +191,7 @@ module apb_regs (
       if (!reset_n) begin
         byte_value <= '0;
       end else begin
-        byte_value <= held_wdata[8*b +: 8];
+        byte_value <= bus_wdata[8*b +: 8];
       end
     end
 
@@ -196,7 +212,7 @@ module apb_regs (
 
   always_comb begin
     for (int c = 0; c < COUNTERS; c++) begin
-      counter_write[c] = write_access && held_address == ADDRESS_PATCHES + 10'(c);
+      counter_write[c] = write_access && bus_address == ADDRESS_PATCHES + 10'(c);
     end
   end
 
@@ -206,7 +222,7 @@ module apb_regs (
     end else begin
       for (int c = 0; c < COUNTERS; c++) begin
         if (counter_write[c]) begin
-          counter[c] <= (counter[c] & ~byte_mask) | (held_wdata & byte_mask);
+          counter[c] <= (counter[c] & ~byte_mask) | (bus_wdata & byte_mask);
         end else if (count_enable) begin
           counter[c] <= counter[c] + increment[c];
         end
