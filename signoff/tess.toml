@@ -8,7 +8,7 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/tess/results/1_synth.v"
+synth = "build/tess/results/asap7/tess/base/1_2_yosys.v"
 odb   = "build/tess/final/tess.odb"
 gds   = "build/tess/final/tess.gds"
 
@@ -30,7 +30,21 @@ model = ["rtl/fakeregfile_128x64.sv"]
 name = "tess_tile"
 lef  = "build/tess_tile/views/tess_tile.lef"
 gds  = "build/tess_tile/final/tess_tile.gds"
-lib  = { slow = "build/tess_tile/views/tess_tile_slow.lib", typical = "build/tess_tile/views/tess_tile_typical.lib", fast = "build/tess_tile/views/tess_tile_fast.lib" }
+lib  = { slow = "build/tess_tile/views/tess_tile_ss.lib", fast = "build/tess_tile/views/tess_tile_ff.lib" }
+
+# Drivers and loads of every port
+[[timing.port]]
+name   = "clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "pclk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10
 
 # Scan added by the flow
 [[inserted]]
