@@ -725,6 +725,50 @@ M7 runs vertically and M8 horizontally, and M8 and M9 carry power only. Top
 signals therefore cross a tile only vertically on M7, and every horizontal
 top route runs in the spine or a pocket.
 
+The banks' pins lie on their left edge on M4, so a bank must stand upright
+(R0 or MX) to face the logic. Two upright banks need 67.2 um plus halos,
+more than the spine, and eight upright banks side by side with their pin
+channels would need 179 um of spine. The banks therefore stand in a bay east
+of the tiles, in two columns, each behind a 14 um channel. Bank pair ``l``
+stands two high beside lane ``l``: pairs 0 and 1 in the west column, north
+and south of the spine, and pairs 2 and 3 in the east column, with the
+slot 0 bank nearer the spine. The die sizes follow from the tile's abstract
+and the banks, as the next table shows (run ``top-place-1``).
+
+.. table:: Top outline
+
+   =================== ======================= ===============================================
+   Item                Value                   Derivation
+   =================== ======================= ===============================================
+   Tile box            72.468 x 109.080 um     tile abstract
+   West margin         4.0 um
+   Tile pitch, gap     84.456 um, 11.988 um    0.108 um grid, gap at most 12 um
+   Tile rows           329.84 um               4 + 3 x 84.456 + 72.468
+   Spine               60.21 um                223 rows of 0.27 um
+   Die height          278.64 um               2 x 109.08 + 60.21 + 0.27
+   Bank bay            44.87 um                14 + 8.36 + 14 + 8.36, snapped
+   Die width           374.71 um               329.84 + 44.87
+   =================== ======================= ===============================================
+
+Tiles 0 to 3 sit north of the spine and 4 to 7 south, in the orientations
+R0, MY, R0, MY and MX, R180, MX, R180, so that every notch faces the spine.
+Tiles 0, 1, 4 and 5 form the west pocket (x from 40.3 to 124.7 um) and 2, 3,
+6 and 7 the east pocket (x from 209.2 to 293.6 um), each 169.3 um tall. The
+west edge carries 300 pins at a 0.192 um pitch on M4 (scan, patch port,
+clocks, resets and APB), centred on the spine. The east edge carries the
+record port's 523 pins at a 0.096 um pitch, in the order lane 1, lane 3,
+``rec_ready``, ``rec_valid`` and ``rec_last``, lane 2, lane 0, each lane
+group being ``rec_data[128l+127:128l]`` with its two keep bits.
+
+The slices were planned in the notches, but no placer here honours the
+tile's OVERLAP obstructions. Global placement counts the whole box as fixed
+(``GPL-0017``), and detailed placement that puts cells in the notch fails
+its own check (``DPL-0033``), as does sign-off's placement check, which
+reports the overlaps. The notches are therefore left empty and serve only
+for routing to the tile pins, and the slices, arbiters and pocket muxes sit
+in the spine and the gaps between facing tiles. This costs about 16,000 um2
+of notch area and stays listed as open.
+
 9. Power grid and IR drop
 =========================
 
@@ -735,9 +779,25 @@ pins, and 1.7% in the top, from the bumps to the tile pins.
 
 Each rail has its own bump array at a 50 um pitch over the unit, with VSS
 offset from VDD by 25 um in x and y. Each bump is given to sign-off as
-source points on the M9 straps under a 16 um square pad. The top's grid
-runs M7 straps over the tiles onto their M6 pins, and M8 and M9 as wide,
-nearly solid straps.
+source points on the M9 straps under a 16 um square pad. VDD bumps start at
+(25, 25) um and VSS bumps at (50, 50) um, which gives 35 bumps for each rail
+on this die and 630 source points, three on each of the three M9 straps
+under every pad. The grid layers of the top are listed below.
+
+.. table:: Top power grid
+
+   ========== ============================== ==========================================
+   Layer      Width and pitch                Where
+   ========== ============================== ==========================================
+   M1, M2     0.018 um followpins, 0.54 um   logic regions
+   M5         0.12 um at 5.4 um              logic regions
+   M6         0.288 um at 5.4 um             logic regions
+   M7         0.544 um at 5.4 um             whole die, onto the tiles' M6 pins
+   M8, M9     1.6 um at 4.8 um (67% metal)   whole die
+   ========== ============================== ==========================================
+
+The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias
+0.114 um, which the kit's rules need.
 
 Power for IR analysis comes from the testbench's ``power_virus`` run. The
 top's own logic takes the window of the fitting patches, in which all eight
