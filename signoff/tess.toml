@@ -30,7 +30,7 @@ model = ["rtl/fakeregfile_128x64.sv"]
 name = "tess_tile"
 lef  = "build/tess_tile/views/tess_tile.lef"
 gds  = "build/tess_tile/final/tess_tile.gds"
-lib  = { slow = "build/tess_tile/views/tess_tile_ss.lib", fast = "build/tess_tile/views/tess_tile_ff.lib" }
+lib  = { slow = "build/tess_tile/views/tess_tile_ss.lib", typical = "build/tess_tile/views/tess_tile_tt.lib", fast = "build/tess_tile/views/tess_tile_ff.lib" }
 
 # Drivers and loads of every port
 [[timing.port]]

@@ -28,6 +28,7 @@ tile_libs = $(foreach vt,$(TILE_VTS), \
               $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
 export TILE_SLOW_LIBS := $(call tile_libs,SS)
 export TILE_FAST_LIBS := $(call tile_libs,FF)
+export TILE_TYPICAL_LIBS := $(call tile_libs,TT)
 export TILE_RC_TCL    := $(ASAP7_DIR)/setRC.tcl
 export TILE_FUNC_SDC  := $(abspath constraints/tess_tile_func.sdc)
 export TILE_SHIFT_SDC := $(abspath constraints/tess_tile_shift.sdc)
@@ -83,6 +84,7 @@ $(TILE_DB)/7_place.odb: $(TILE_DB)/6_scan_stitch.odb $(call content,tile_place,$
 $(TILE_VIEWS)/tess_tile.lef: $(TILE_DB)/7_place.odb $(call content,tile_views,$(TILE_DIR)/views.tcl $(TILE_FUNC_SDC))
 	export TILE_VIEW_CORNER=SS; $(TILE_OPENROAD) $(TILE_DIR)/views.tcl 2>&1 | tee $(TILE_LOGS)/8_views_ss.log; test $${PIPESTATUS[0]} -eq 0
 	export TILE_VIEW_CORNER=FF; $(TILE_OPENROAD) $(TILE_DIR)/views.tcl 2>&1 | tee $(TILE_LOGS)/8_views_ff.log; test $${PIPESTATUS[0]} -eq 0
+	export TILE_VIEW_CORNER=TT; $(TILE_OPENROAD) $(TILE_DIR)/views.tcl 2>&1 | tee $(TILE_LOGS)/8_views_tt.log; test $${PIPESTATUS[0]} -eq 0
 
 # ----------------------------------------------------------------------------
 # Targets

@@ -11,7 +11,11 @@ set views  $::env(TILE_VIEWS)
 file mkdir $views
 
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
-set libs [expr {$corner eq "FF" ? $::env(TILE_FAST_LIBS) : $::env(TILE_SLOW_LIBS)}]
+switch $corner {
+  FF      { set libs $::env(TILE_FAST_LIBS) }
+  TT      { set libs $::env(TILE_TYPICAL_LIBS) }
+  default { set libs $::env(TILE_SLOW_LIBS) }
+}
 foreach lib $libs {
   read_liberty $lib
 }
