@@ -177,25 +177,36 @@ module tess_drain
   // --------------------------------------------------------------------------
 
   // Oldest patch still being generated, from the head on
+  // The tags are searched in their own order, from the head round to the
+  // tag before it, for the first one that is free or still being generated.
+  function automatic logic [TAGS-1:0] lowest(input logic [TAGS-1:0] flags);
+    logic [TAGS-1:0] below;
+    below = '0;
+    for (int t = 1; t < TAGS; t++) begin
+      below[t] = below[t-1] | flags[t-1];
+    end
+    return flags & ~below;
+  endfunction
+
+  logic [TAGS-1:0]      open_flag;
+  logic [TAGS-1:0]      stop_flag;
+  logic [TAGS-1:0]      from_head;
+  logic [TAGS-1:0]      first_stop;
   logic                 first_open_valid;
-  logic [3:0]           first_open_offset;
+  logic [TAG_WIDTH-1:0] first_open_tag;
 
   always_comb begin
-    logic stop;
-    stop              = 1'b0;
-    first_open_valid  = 1'b0;
-    first_open_offset = '0;
-    for (int k = 0; k < TAGS; k++) begin
-      logic [TAG_WIDTH-1:0] tag;
-      tag = head_tag + TAG_WIDTH'(k);
-      if (!stop) begin
-        if (!tag_busy[tag]) begin
-          stop = 1'b1;
-        end else if (!tag_culled[tag] && !last_seen[tag]) begin
-          stop              = 1'b1;
-          first_open_valid  = 1'b1;
-          first_open_offset = 4'(k);
-        end
+    for (int t = 0; t < TAGS; t++) begin
+      open_flag[t] = tag_busy[t] && !tag_culled[t] && !last_seen[t];
+      stop_flag[t] = !tag_busy[t] || open_flag[t];
+      from_head[t] = TAG_WIDTH'(t) >= head_tag;
+    end
+    first_stop       = (|(stop_flag & from_head)) ? lowest(stop_flag & from_head) : lowest(stop_flag);
+    first_open_valid = |(first_stop & open_flag);
+    first_open_tag   = '0;
+    for (int t = 0; t < TAGS; t++) begin
+      if (first_stop[t]) begin
+        first_open_tag = first_open_tag | TAG_WIDTH'(t);
       end
     end
   end
@@ -232,7 +243,10 @@ module tess_drain
     end
   end
 
-  logic [SLOTS:0] offset_near;
+  // Near flags are kept by tag. When the head moves they still count the
+  // rows that it has just read, at most one a clock, so the threshold takes
+  // two rows more than the pacing lag needs.
+  logic [TAGS-1:0] tag_near;
 
   always_ff @(posedge clk) begin
     logic [SLOTS:0][3:0] ahead;
@@ -244,8 +258,10 @@ module tess_drain
         ahead[k] = add_rows(ahead[k], ahead[k - span]);
       end
     end
-    for (int k = 0; k <= SLOTS; k++) begin
-      offset_near[k] <= ahead[k] <= 4'(NEAR_ROWS);
+    for (int t = 0; t < TAGS; t++) begin
+      logic [TAG_WIDTH-1:0] offset;
+      offset      = TAG_WIDTH'(t) - head_tag;
+      tag_near[t] <= offset <= TAG_WIDTH'(SLOTS) && ahead[offset] <= 4'(NEAR_ROWS + 2);
     end
   end
 
@@ -254,13 +270,12 @@ module tess_drain
     if (!rst_n) begin
       pace_valid <= 1'b0;
     end else begin
-      pace_valid <= first_open_valid && first_open_offset <= 4'(SLOTS)
-                 && offset_near[first_open_offset];
+      pace_valid <= first_open_valid && |(first_stop & tag_near);
     end
   end
 
   always_ff @(posedge clk) begin
-    pace_tag <= head_tag + first_open_offset;
+    pace_tag <= first_open_tag;
   end
 
   // --------------------------------------------------------------------------

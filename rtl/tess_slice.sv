@@ -101,10 +101,12 @@ module tess_slice
 
   // Local copies of the drain's head tag and row limit, loaded in the same
   // edge as the drain's own, so that the head state fans out from a
-  // register in each slice
+  // register in each slice. The keep attribute stops synthesis from merging
+  // the eight copies with the drain's register.
   logic [TAG_WIDTH-1:0] local_head;
   logic [11:0]          local_limit;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       local_head  <= '0;
