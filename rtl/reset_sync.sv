@@ -3,14 +3,16 @@
 // Reset synchronizer with two retiming flops
 // ============================================================================
 
-module reset_sync (
-  input  logic clk,
-  input  logic rst_n,
-  output logic reset_n
+module reset_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  output logic [COPIES-1:0] reset_n
 );
 
   logic [1:0] sync_ff;
-  logic [1:0] retime;
+  logic       retime;
 
   // Asynchronous assertion, kept out of the scan chains by name
   always_ff @(posedge clk or negedge rst_n) begin
@@ -22,9 +24,16 @@ module reset_sync (
   end
 
   always_ff @(posedge clk) begin
-    retime <= {retime[0], sync_ff[1]};
+    retime <= sync_ff[1];
   end
 
-  assign reset_n = retime[1];
+  // Copies of the last flop for the port gates, which sit at opposite
+  // edges of the die. The keep attribute stops synthesis from merging them.
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      reset_n[c] <= retime;
+    end
+  end
 
 endmodule

@@ -44,13 +44,17 @@ module tess
   // Resets
   // ==========================================================================
 
-  logic core_reset_n;
-  logic bus_reset_n;
+  logic       core_reset_n;
+  logic       patch_reset_n;
+  logic       record_reset_n;
+  logic       bus_reset_n;
 
-  reset_sync u_core_reset (
+  reset_sync #(
+    .COPIES(3)
+  ) u_core_reset (
     .clk    (clk),
     .rst_n  (rst_n),
-    .reset_n(core_reset_n)
+    .reset_n({record_reset_n, patch_reset_n, core_reset_n})
   );
 
   reset_sync u_bus_reset (
@@ -80,6 +84,7 @@ module tess
   tess_distributor u_distributor (
     .clk                 (clk),
     .rst_n               (core_reset_n),
+    .port_reset_n        (patch_reset_n),
     .scan_en             (scan_en),
     .patch_valid         (patch_valid),
     .patch_ready         (patch_ready),
@@ -280,6 +285,7 @@ module tess
   tess_drain u_drain (
     .clk                 (clk),
     .rst_n               (core_reset_n),
+    .port_reset_n        (record_reset_n),
     .scan_en             (scan_en),
     .rec_valid           (rec_valid),
     .rec_ready           (rec_ready),

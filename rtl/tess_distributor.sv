@@ -8,6 +8,7 @@ module tess_distributor
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       port_reset_n,
   input  logic                       scan_en,
 
   // Patch port
@@ -83,8 +84,8 @@ module tess_distributor
     end
   end
 
-  // The internal reset gates the port, so no patch is taken in reset
-  assign patch_ready = ready_register && rst_n;
+  // A copy of the internal reset gates the port, so no patch is taken in reset
+  assign patch_ready = ready_register && port_reset_n;
   assign patch_load  = patch_valid && patch_ready;
   assign patch_move = patch_full && (culled || tile_found);
 

@@ -11,6 +11,7 @@ module tess_drain
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  port_reset_n,
   input  logic                                  scan_en,
 
   // Record port
@@ -537,8 +538,8 @@ module tess_drain
 
   logic output_valid;
 
-  // The internal reset gates the port, so no beat is offered in reset
-  assign rec_valid = output_valid && rst_n;
+  // A copy of the internal reset gates the port, so no beat is offered in reset
+  assign rec_valid = output_valid && port_reset_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
