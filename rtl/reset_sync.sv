@@ -27,8 +27,8 @@ module reset_sync #(
     retime <= sync_ff[1];
   end
 
-  // Copies of the last flop for the port gates, which sit at opposite
-  // edges of the die. The keep attribute stops synthesis from merging them.
+  // Copies of the last flop, one for each group of loads. The keep attribute
+  // stops synthesis from merging them.
   for (genvar c = 0; c < COPIES; c++) begin : g_copy
     (* keep *)
     always_ff @(posedge clk) begin

@@ -44,18 +44,35 @@ module tess
   // Resets
   // ==========================================================================
 
-  logic       core_reset_n;
-  logic       patch_reset_n;
-  logic       record_reset_n;
-  logic       bus_reset_n;
+  // The internal reset is built as one copy per unit, so that no single
+  // flop drives the whole design, and the two port gates have their own.
+  localparam int RESET_COPIES = NUM_TILES + 6;
+
+  logic [RESET_COPIES-1:0] core_resets;
+  logic                    distributor_reset_n;
+  logic                    patch_reset_n;
+  logic                    drain_reset_n;
+  logic                    record_reset_n;
+  logic                    lane_reset_n;
+  logic                    register_reset_n;
+  logic [NUM_TILES-1:0]    slice_reset_n;
+  logic                    bus_reset_n;
 
   reset_sync #(
-    .COPIES(3)
+    .COPIES(RESET_COPIES)
   ) u_core_reset (
     .clk    (clk),
     .rst_n  (rst_n),
-    .reset_n({record_reset_n, patch_reset_n, core_reset_n})
+    .reset_n(core_resets)
   );
+
+  assign distributor_reset_n = core_resets[0];
+  assign patch_reset_n       = core_resets[1];
+  assign drain_reset_n       = core_resets[2];
+  assign record_reset_n      = core_resets[3];
+  assign lane_reset_n        = core_resets[4];
+  assign register_reset_n    = core_resets[5];
+  assign slice_reset_n       = core_resets[6 +: NUM_TILES];
 
   reset_sync u_bus_reset (
     .clk    (pclk),
@@ -83,7 +100,7 @@ module tess
 
   tess_distributor u_distributor (
     .clk                 (clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (distributor_reset_n),
     .port_reset_n        (patch_reset_n),
     .scan_en             (scan_en),
     .patch_valid         (patch_valid),
@@ -141,7 +158,7 @@ module tess
 
     tess_tile u_tile (
       .clk        (clk),
-      .rst_n      (core_reset_n),
+      .rst_n      (slice_reset_n[t]),
       .in_valid   (handoff_valid[t]),
       .in_ready   (in_ready),
       .in_data    (handoff_data),
@@ -157,7 +174,7 @@ module tess
 
     tess_slice u_slice (
       .clk             (clk),
-      .rst_n           (core_reset_n),
+      .rst_n           (slice_reset_n[t]),
       .scan_en         (scan_en),
       .tile_in_ready   (in_ready),
       .tile_step_valid (step_valid),
@@ -199,7 +216,7 @@ module tess
 
   tess_arbiter u_arbiter (
     .clk           (clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (lane_reset_n),
     .request_first (request_first),
     .request_second(request_second),
     .request_lane  (request_lane),
@@ -240,7 +257,7 @@ module tess
 
     tess_lane u_lane (
       .clk          (clk),
-      .rst_n        (core_reset_n),
+      .rst_n        (lane_reset_n),
       .step_valid   (lane_valid[l]),
       .step         (lane_step),
       .write_valid  (write_valid),
@@ -284,7 +301,7 @@ module tess
 
   tess_drain u_drain (
     .clk                 (clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (drain_reset_n),
     .port_reset_n        (record_reset_n),
     .scan_en             (scan_en),
     .rec_valid           (rec_valid),
@@ -368,7 +385,7 @@ module tess
 
   apb_regs u_apb_regs (
     .clk               (clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (register_reset_n),
     .scan_en           (scan_en),
     .request_toggle    (request_toggle),
     .held_write        (held_write),
