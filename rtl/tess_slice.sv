@@ -122,8 +122,8 @@ module tess_slice
   logic [FIFO_DEPTH-1:0] oldest_select;
   logic [W-1:0]          even_word;
   logic [W-1:0]          odd_word;
-  logic [W-1:0]          oldest_word;
-  logic [W-1:0]          second_word;
+  logic [STEP_WIDTH-1:0] oldest_index;
+  logic [STEP_WIDTH-1:0] second_index;
   logic                  oldest_odd;
 
   // Row selects of the two read ports, registered one-hot so that the
@@ -158,8 +158,8 @@ module tess_slice
     end
   end
 
-  assign oldest_word = oldest_odd ? odd_word : even_word;
-  assign second_word = oldest_odd ? even_word : odd_word;
+  assign oldest_index = oldest_odd ? odd_word[STEP_INDEX_LSB +: STEP_WIDTH] : even_word[STEP_INDEX_LSB +: STEP_WIDTH];
+  assign second_index = oldest_odd ? even_word[STEP_INDEX_LSB +: STEP_WIDTH] : odd_word[STEP_INDEX_LSB +: STEP_WIDTH];
 
   // --------------------------------------------------------------------------
   // Grant register and pocket multiplexers
@@ -185,7 +185,8 @@ module tess_slice
       logic second_here;
       first_here   = granted != 2'd0 && grant_lane == 2'(l);
       second_here  = granted[1] && grant_lane == 2'(l - 1);
-      lane_step[l] = ({W{first_here}} & oldest_word) | ({W{second_here}} & second_word);
+      lane_step[l] = ({W{(first_here && !oldest_odd) || (second_here && oldest_odd)}} & even_word)
+                   | ({W{(first_here && oldest_odd) || (second_here && !oldest_odd)}} & odd_word);
     end
   end
 
@@ -264,7 +265,7 @@ module tess_slice
 
   // The priority is registered in the arbiter, so left is taken from the
   // oldest entry without regard to the grant in flight
-  assign request_left   = oldest_word[STEP_LEFT_LSB +: STEP_WIDTH];
+  assign request_left   = oldest_odd ? odd_word[STEP_LEFT_LSB +: STEP_WIDTH] : even_word[STEP_LEFT_LSB +: STEP_WIDTH];
 
   // --------------------------------------------------------------------------
   // FIFO update
@@ -335,11 +336,11 @@ module tess_slice
     return !distance[TAG_WIDTH-1] && step[STEP_INDEX_LSB + 6 +: STEP_WIDTH - 6] == '0;
   endfunction
 
-  logic oldest_now_open;
-  logic second_now_open;
+  logic even_now_open;
+  logic odd_now_open;
 
-  assign oldest_now_open = row_open(oldest_word, local_head, local_limit);
-  assign second_now_open = row_open(second_word, local_head, local_limit);
+  assign even_now_open = row_open(even_word, local_head, local_limit);
+  assign odd_now_open  = row_open(odd_word, local_head, local_limit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -350,13 +351,13 @@ module tess_slice
           entry_open[2*r] <= row_open(even_write_data, local_head, local_limit);
         end else begin
           entry_open[2*r] <= entry_open[2*r] || window_open(even_bank[r], local_head)
-                          || (even_select[r] && (oldest_odd ? second_now_open : oldest_now_open));
+                          || (even_select[r] && even_now_open);
         end
         if (entry_write[2*r+1]) begin
           entry_open[2*r+1] <= row_open(odd_write_data, local_head, local_limit);
         end else begin
           entry_open[2*r+1] <= entry_open[2*r+1] || window_open(odd_bank[r], local_head)
-                            || (odd_select[r] && (oldest_odd ? oldest_now_open : second_now_open));
+                            || (odd_select[r] && odd_now_open);
         end
       end
     end
@@ -513,10 +514,10 @@ module tess_slice
 
   a_granted_in_order: assert property (@(posedge clk) disable iff (!rst_n)
     !granted[1]
-    || second_word[STEP_INDEX_LSB +: STEP_WIDTH] == oldest_word[STEP_INDEX_LSB +: STEP_WIDTH] + 1'b1);
+    || second_index == oldest_index + 1'b1);
 
   a_granted_lane: assert property (@(posedge clk) disable iff (!rst_n)
-    granted == 2'd0 || oldest_word[STEP_INDEX_LSB +: 2] == grant_lane);
+    granted == 2'd0 || oldest_index[1:0] == grant_lane);
 
   a_tag_queue: assert property (@(posedge clk) disable iff (!rst_n)
     (tag_count != 4'd0 || !last_arrival) && (tag_count != 4'(TAG_QUEUE) || !handoff_valid));
