@@ -64,10 +64,10 @@ TOP_ORFS     := $(MAKE) -C $(FLOW_HOME) \
                   DONT_USE_CELLS="$(TOP_DONT_USE)" \
                   NUM_CORES=$(THREADS)
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) $(TOP_DIR)/config.mk
+$(TOP_RESULTS)/1_2_yosys.v: $(call content,top_synth,$(TOP_RTL) $(TOP_DIR)/config.mk $(TOP_FUNC_SDC))
 	$(TOP_ORFS) $@
 
-$(TOP_REPORTS)/synth_cells.txt: $(TOP_NETLIST) $(TOP_VIEWS) $(TOP_DIR)/count_cells.tcl
+$(TOP_REPORTS)/synth_cells.txt: $(TOP_NETLIST) $(TOP_VIEWS) $(call content,top_cells,$(TOP_DIR)/count_cells.tcl)
 	$(call top_stage,count_cells,1_count_cells)
 
 # ----------------------------------------------------------------------------
@@ -78,32 +78,32 @@ TOP_OPENROAD = mkdir -p $(TOP_DB) $(TOP_LOGS) $(TOP_REPORTS) && \
                openroad -no_init -no_splash -exit -threads $(THREADS)
 top_stage    = $(TOP_OPENROAD) $(TOP_DIR)/$(1).tcl 2>&1 | tee $(TOP_LOGS)/$(2).log; test $${PIPESTATUS[0]} -eq 0
 
-# The tile's views are read, never made here: as prerequisites they would
-# start the tile's own rules from the root Makefile.
-TOP_VIEWS := $(TOP_TECH_LEF) $(TOP_DIR)/load.tcl
+# The tile's abstract and models come from the tile's own rules, so a
+# changed tile redoes the top from its floorplan.
+TOP_VIEWS := $(TOP_TECH_LEF) $(TILE_VIEWS)/tess_tile.lef $(call content,top_load,$(TOP_DIR)/load.tcl)
 
-$(TOP_DB)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_VIEWS) $(TOP_DIR)/floorplan.tcl $(TOP_FUNC_SDC)
+$(TOP_DB)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_VIEWS) $(call content,top_floorplan,$(TOP_DIR)/floorplan.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC))
 	$(call top_stage,floorplan,2_floorplan)
 
-$(TOP_DB)/3_scan_swap.odb: $(TOP_DB)/2_floorplan.odb $(TOP_DIR)/scan_swap.tcl $(TOP_COMMON)/scan_swap.tcl
+$(TOP_DB)/3_scan_swap.odb: $(TOP_DB)/2_floorplan.odb $(call content,top_scan_swap,$(TOP_DIR)/scan_swap.tcl $(TOP_COMMON)/scan_swap.tcl)
 	$(call top_stage,scan_swap,3_scan_swap)
 
-$(TOP_DB)/4_grid.odb: $(TOP_DB)/3_scan_swap.odb $(TOP_DIR)/grid.tcl
+$(TOP_DB)/4_grid.odb: $(TOP_DB)/3_scan_swap.odb $(call content,top_grid,$(TOP_DIR)/grid.tcl)
 	$(call top_stage,grid,4_grid)
 
-$(TOP_DB)/5_global_place.odb: $(TOP_DB)/4_grid.odb $(TOP_DIR)/global_place.tcl
+$(TOP_DB)/5_global_place.odb: $(TOP_DB)/4_grid.odb $(call content,top_global_place,$(TOP_DIR)/global_place.tcl)
 	$(call top_stage,global_place,5_global_place)
 
-$(TOP_DB)/6_scan_stitch.odb: $(TOP_DB)/5_global_place.odb $(TOP_DIR)/scan_stitch.tcl $(TOP_COMMON)/scan_stitch.tcl $(TOP_COMMON)/fanout_tree.tcl
+$(TOP_DB)/6_scan_stitch.odb: $(TOP_DB)/5_global_place.odb $(call content,top_scan_stitch,$(TOP_DIR)/scan_stitch.tcl $(TOP_COMMON)/scan_stitch.tcl $(TOP_COMMON)/fanout_tree.tcl)
 	$(call top_stage,scan_stitch,6_scan_stitch)
 
-$(TOP_DB)/7_place.odb: $(TOP_DB)/6_scan_stitch.odb $(TOP_DIR)/detail_place.tcl
+$(TOP_DB)/7_place.odb: $(TOP_DB)/6_scan_stitch.odb $(call content,top_place,$(TOP_DIR)/detail_place.tcl)
 	$(call top_stage,detail_place,7_place)
 
-$(TOP_REPORTS)/timing_ss.rpt: $(TOP_DB)/7_place.odb $(TOP_DIR)/timing.tcl $(TOP_FUNC_SDC)
+$(TOP_REPORTS)/timing_ss.rpt: $(TOP_DB)/7_place.odb $(call content,top_timing,$(TOP_DIR)/timing.tcl $(TOP_FUNC_SDC))
 	$(call top_stage,timing,8_timing)
 
-$(TOP_DB)/9_global_route.odb: $(TOP_DB)/7_place.odb $(TOP_DIR)/global_route.tcl
+$(TOP_DB)/9_global_route.odb: $(TOP_DB)/7_place.odb $(call content,top_route,$(TOP_DIR)/global_route.tcl)
 	$(call top_stage,global_route,9_global_route)
 
 # ----------------------------------------------------------------------------
