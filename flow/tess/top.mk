@@ -66,6 +66,7 @@ TOP_ORFS     := $(MAKE) -C $(FLOW_HOME) \
 
 $(TOP_RESULTS)/1_2_yosys.v: $(call content,top_synth,$(TOP_RTL) $(TOP_DIR)/config.mk $(TOP_FUNC_SDC))
 	$(TOP_ORFS) $@
+	touch $@
 
 $(TOP_REPORTS)/synth_cells.txt: $(TOP_NETLIST) $(TOP_VIEWS) $(call content,top_cells,$(TOP_DIR)/count_cells.tcl)
 	$(call top_stage,count_cells,1_count_cells)

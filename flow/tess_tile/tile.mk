@@ -51,6 +51,7 @@ TILE_ORFS     := $(MAKE) -C $(FLOW_HOME) \
 
 $(TILE_RESULTS)/1_synth.odb: $(call content,tile_synth,$(TILE_RTL) $(TILE_DIR)/config.mk $(TILE_FUNC_SDC))
 	$(TILE_ORFS) synth
+	touch $@
 
 # ----------------------------------------------------------------------------
 # Own stages
