@@ -96,6 +96,7 @@ module tess
   logic                    culled_release_valid;
   logic [TAG_WIDTH-1:0]    culled_release_tag;
   logic                    patch_event;
+  logic                    culled_event;
   logic [4:0]              tags_in_use;
 
   tess_distributor u_distributor (
@@ -118,6 +119,7 @@ module tess
     .culled_release_valid(culled_release_valid),
     .culled_release_tag  (culled_release_tag),
     .patch_event         (patch_event),
+    .culled_event        (culled_event),
     .tags_in_use         (tags_in_use)
   );
 
@@ -400,7 +402,7 @@ module tess
     .bus_flag          (bus_flag),
     .bus_acknowledge   (bus_acknowledge),
     .patch_event       (patch_event),
-    .culled_event      (assign_valid && assign_culled),
+    .culled_event      (culled_event),
     .point_count       (point_count),
     .triangle_count    (triangle_count),
     .beat_event        (beat_event),

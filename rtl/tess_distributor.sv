@@ -33,6 +33,7 @@ module tess_distributor
 
   // Status and counter events
   output logic                       patch_event,
+  output logic                       culled_event,
   output logic [4:0]                 tags_in_use
 );
 
@@ -177,6 +178,15 @@ module tess_distributor
       if (patch_move && !culled) begin
         last_tile <= chosen_tile;
       end
+    end
+  end
+
+  // Counted a clock after the assignment, off the cull test's path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      culled_event <= 1'b0;
+    end else begin
+      culled_event <= assign_valid && culled;
     end
   end
 

@@ -244,25 +244,31 @@ module tess_drain
     end
   end
 
-  // Near flags are kept by tag. When the head moves they still count the
-  // rows that it has just read, at most one a clock, so the threshold takes
-  // two rows more than the pacing lag needs.
-  logic [TAGS-1:0] tag_near;
+  // Near flags are kept by tag, from row sums registered a clock earlier.
+  // When the head moves they still count the rows that it has just read,
+  // at most one a clock over the two clocks of lag, so the threshold takes
+  // three rows more than the pacing lag needs.
+  logic [SLOTS:0][3:0] ahead;
+  logic [TAGS-1:0]     tag_near;
 
   always_ff @(posedge clk) begin
-    logic [SLOTS:0][3:0] ahead;
+    logic [SLOTS:0][3:0] sum;
     for (int k = 0; k <= SLOTS; k++) begin
-      ahead[k] = (k == 0) ? 4'd0 : rows_left[head_slot + 3'(k - 1)];
+      sum[k] = (k == 0) ? 4'd0 : rows_left[head_slot + 3'(k - 1)];
     end
     for (int span = 1; span <= SLOTS; span = span * 2) begin
       for (int k = SLOTS; k >= span; k--) begin
-        ahead[k] = add_rows(ahead[k], ahead[k - span]);
+        sum[k] = add_rows(sum[k], sum[k - span]);
       end
     end
+    ahead <= sum;
+  end
+
+  always_ff @(posedge clk) begin
     for (int t = 0; t < TAGS; t++) begin
       logic [TAG_WIDTH-1:0] offset;
       offset      = TAG_WIDTH'(t) - head_tag;
-      tag_near[t] <= offset <= TAG_WIDTH'(SLOTS) && ahead[offset] <= 4'(NEAR_ROWS + 2);
+      tag_near[t] <= offset <= TAG_WIDTH'(SLOTS) && ahead[offset] <= 4'(NEAR_ROWS + 3);
     end
   end
 
