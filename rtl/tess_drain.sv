@@ -329,6 +329,7 @@ module tess_drain
   logic [TAG_WIDTH-1:0] next_head;
   logic [2:0]           next_slot;
   logic [11:0]          head_row_limit;
+  logic [11:0]          limit_after_row;
   logic                 stay_busy;
   logic                 stay_culled;
   logic                 next_busy;
@@ -344,40 +345,42 @@ module tess_drain
   // The slices register the next head state themselves, so each of them
   // holds a copy that moves with the drain's own registers.
   assign head_tag_next  = advance ? next_head : head_tag;
-  assign row_limit_next = advance ? 12'd16 : head_row_limit + 12'(issue && row_done);
+  assign row_limit_next = advance ? 12'd16 : (issue && row_done) ? limit_after_row : head_row_limit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_tag       <= '0;
-      sent           <= '0;
-      head_unread    <= '0;
-      head_complete      <= 1'b0;
-      head_live      <= 1'b0;
-      release_culled <= 1'b0;
-      head_row_limit <= 12'd16;
-      head_caught_up <= 1'b1;
-      drain_backlog  <= 1'b0;
+      head_tag        <= '0;
+      sent            <= '0;
+      head_unread     <= '0;
+      head_complete   <= 1'b0;
+      head_live       <= 1'b0;
+      release_culled  <= 1'b0;
+      head_row_limit  <= 12'd16;
+      limit_after_row <= 12'd17;
+      head_caught_up  <= 1'b1;
+      drain_backlog   <= 1'b0;
       culled_release_valid <= 1'b0;
     end else begin
       if (advance) begin
-        head_tag       <= next_head;
-        sent           <= '0;
-        head_unread    <= 7'(written[next_slot] + STEP_WIDTH'(slot_writes[next_slot]));
-        head_complete      <= last_written[next_slot] || slot_last[next_slot];
-        head_live      <= next_busy && !next_culled;
-        release_culled <= next_busy && next_culled;
+        head_tag        <= next_head;
+        sent            <= '0;
+        head_unread     <= 7'(written[next_slot] + STEP_WIDTH'(slot_writes[next_slot]));
+        head_complete   <= last_written[next_slot] || slot_last[next_slot];
+        head_live       <= next_busy && !next_culled;
+        release_culled  <= next_busy && next_culled;
       end else begin
         if (issue) begin
           sent <= sent_after;
         end
-        head_unread    <= head_unread + 7'(slot_writes[head_slot]) - (issue ? 7'(take) : 7'd0);
-        head_complete      <= head_complete || slot_last[head_slot];
-        head_live      <= stay_busy && !stay_culled;
-        release_culled <= stay_busy && stay_culled;
+        head_unread     <= head_unread + 7'(slot_writes[head_slot]) - (issue ? 7'(take) : 7'd0);
+        head_complete   <= head_complete || slot_last[head_slot];
+        head_live       <= stay_busy && !stay_culled;
+        release_culled  <= stay_busy && stay_culled;
       end
-      head_row_limit <= row_limit_next;
-      head_caught_up <= !available;
-      drain_backlog  <= available && !room;
+      head_row_limit  <= row_limit_next;
+      limit_after_row <= row_limit_next + 12'd1;
+      head_caught_up  <= !available;
+      drain_backlog   <= available && !room;
       culled_release_valid <= release_culled;
     end
   end
