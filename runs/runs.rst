@@ -1,0 +1,25 @@
+==========================================
+Porbandar-TESS runs
+==========================================
+
+1. Table of runs
+================
+
+Every run that decided something is listed below, failed ones too, and
+each has a record of its own in this folder under the run's name. Slack is
+at SS with the specification's uncertainty and 5% derates. Before the clock
+tree it uses ideal clocks and placement parasitics. A dash means that the
+run did not reach that figure.
+
+.. table:: Runs
+
+   ==================== =========== ===== ==================== ======== ======== ======== ======== === ====================
+   Run                  Commit      Level Stage reached        WNS      TNS      Hold WNS Overflow DRC Area
+   ==================== =========== ===== ==================== ======== ======== ======== ======== === ====================
+   ``model-rounding-1`` ``9b41539`` model vector scan          --       --       --       --       --  --
+   ``bench-1``          ``604ce1d`` unit  bench                --       --       --       --       --  --
+   ``top-trial-1``      ``907f8e0`` top   placement, no repair -571 ps  -278 ns  --       --       --  43,435 cells (Yosys)
+   ``tile-place-1``     ``2a9c67b`` tile  detailed placement   +13.8 ps 0        -8.2 ps  --       --  55.0% of 5,733.7 um2
+   ``top-place-1``      ``530a389`` top   detailed placement   -47.4 ps -47.4 ps +10.6 ps stopped  --  28.1% of 35,808 um2
+   ``bench-2``          ``ecf7be1`` unit  bench                --       --       --       --       --  --
+   ==================== =========== ===== ==================== ======== ======== ======== ======== === ====================
