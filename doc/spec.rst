@@ -440,12 +440,15 @@ stops the tile's step output register from loading two clocks after it
 rises. Each slice knows the tags of the patches that the distributor gave
 its tile. Hold is raised for a patch ``P`` of its tile in two cases.
 
-* ``P`` is not the head, and every patch from the head up to ``P`` has its
-  last step waiting in a slice FIFO or granted, culled patches counting as
-  done. When the last of those steps is granted at edge ``g``, its row is
-  read no earlier than ``g + 4``, while ``P``'s tile has stopped loading
-  after ``g + 2``. A rule that looked only at the first patch after the head
-  would fail behind a one-beat patch, which passes the head on in one clock.
+* ``P`` is not the head, every patch from the head up to ``P`` has its last
+  step waiting in a slice FIFO or granted, culled patches counting as done,
+  and at most ten queue rows of those patches are left to read. When the
+  last of those steps is granted at edge ``g``, its row is read no earlier
+  than ``g + 4``, while ``P``'s tile has stopped loading after ``g + 2``.
+  With more than ten rows ahead, ``P`` cannot become the head before a hold
+  raised later takes effect, so its tile keeps working. A rule that looked
+  only at the first patch after the head would fail behind a one-beat
+  patch, which passes the head on in one clock.
 * ``P`` is the head and has a backlog: one of its steps was not granted at
   the first grant edge after it entered the slice FIFO, or the drain holds a
   written step of it unread because ``rec_ready`` is low.
