@@ -1,6 +1,6 @@
 # ============================================================================
 # tile.mk
-# Tile flow from synthesis through placement
+# Tile flow from synthesis to GDS and views
 # ============================================================================
 
 TILE_DIR     := $(abspath flow/tess_tile)
@@ -12,6 +12,7 @@ TILE_DB      := $(TILE_WORK)/db
 TILE_LOGS    := $(TILE_WORK)/logs
 TILE_REPORTS := $(TILE_WORK)/reports
 TILE_VIEWS   := $(TILE_WORK)/views
+TILE_FINAL   := $(TILE_WORK)/final
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -33,7 +34,7 @@ export TILE_RC_TCL    := $(ASAP7_DIR)/setRC.tcl
 export TILE_FUNC_SDC  := $(abspath constraints/tess_tile_func.sdc)
 export TILE_SHIFT_SDC := $(abspath constraints/tess_tile_shift.sdc)
 export TILE_TOP_LAYER := M6
-export TILE_DIR COMMON_DIR TILE_DB TILE_REPORTS TILE_VIEWS TILE_RESULTS
+export TILE_DIR COMMON_DIR TILE_DB TILE_REPORTS TILE_VIEWS TILE_RESULTS TILE_FINAL
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -82,16 +83,66 @@ $(TILE_DB)/7_place.odb: $(TILE_DB)/6_scan_stitch.odb $(call content,tile_place,$
 	TILE_COUNT_DB=$@ TILE_COUNT_REPORT=$(TILE_REPORTS)/cells_placed.rpt \
 	  openroad -no_init -no_splash -exit $(TILE_DIR)/cell_count.tcl
 
-$(TILE_VIEWS)/tess_tile.lef: $(TILE_DB)/7_place.odb $(call content,tile_views,$(TILE_DIR)/views.tcl $(TILE_FUNC_SDC))
-	export TILE_VIEW_CORNER=SS; $(TILE_OPENROAD) $(TILE_DIR)/views.tcl 2>&1 | tee $(TILE_LOGS)/8_views_ss.log; test $${PIPESTATUS[0]} -eq 0
-	export TILE_VIEW_CORNER=FF; $(TILE_OPENROAD) $(TILE_DIR)/views.tcl 2>&1 | tee $(TILE_LOGS)/8_views_ff.log; test $${PIPESTATUS[0]} -eq 0
-	export TILE_VIEW_CORNER=TT; $(TILE_OPENROAD) $(TILE_DIR)/views.tcl 2>&1 | tee $(TILE_LOGS)/8_views_tt.log; test $${PIPESTATUS[0]} -eq 0
+# ----------------------------------------------------------------------------
+# Clock tree to GDS
+# ----------------------------------------------------------------------------
+
+TILE_CORNERS := $(TILE_DIR)/open.tcl $(TILE_DIR)/corners.tcl $(TILE_FUNC_SDC)
+
+$(TILE_DB)/8_cts.odb: $(TILE_DB)/7_place.odb $(call content,tile_cts,$(TILE_DIR)/cts.tcl $(TILE_CORNERS))
+	$(TILE_OPENROAD) $(TILE_DIR)/cts.tcl 2>&1 | tee $(TILE_LOGS)/8_cts.log; test $${PIPESTATUS[0]} -eq 0
+
+$(TILE_DB)/9_global_route.odb: $(TILE_DB)/8_cts.odb $(call content,tile_global_route,$(TILE_DIR)/global_route.tcl $(TILE_CORNERS))
+	$(TILE_OPENROAD) $(TILE_DIR)/global_route.tcl 2>&1 | tee $(TILE_LOGS)/9_global_route.log; test $${PIPESTATUS[0]} -eq 0
+
+$(TILE_DB)/10_detail_route.odb: $(TILE_DB)/9_global_route.odb $(call content,tile_detail_route,$(TILE_DIR)/detail_route.tcl $(TILE_CORNERS))
+	$(TILE_OPENROAD) $(TILE_DIR)/detail_route.tcl 2>&1 | tee $(TILE_LOGS)/10_detail_route.log; test $${PIPESTATUS[0]} -eq 0
+
+$(TILE_DB)/11_fill.odb: $(TILE_DB)/10_detail_route.odb $(call content,tile_fill,$(TILE_DIR)/fill.tcl $(TILE_DIR)/open.tcl)
+	$(TILE_OPENROAD) $(TILE_DIR)/fill.tcl 2>&1 | tee $(TILE_LOGS)/11_fill.log; test $${PIPESTATUS[0]} -eq 0
+
+# The GDS is streamed from the DEF with the platform's layer map, each cell
+# kept as an instance of the kit's layout. KLayout finds the LEFs relative
+# to the DEF's folder, so its technology file is written there.
+TILE_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,$(TILE_VTS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_GDS  := $(foreach vt,$(TILE_VTS),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define tile_stream
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(ASAP7_DIR)/KLayout/asap7.lyt --output $(TILE_FINAL)/tess_tile.lyt \
+	  --lef-files $(TILE_LEFS) --reference-dir $(TILE_FINAL)
+	klayout -zz -rd design_name=tess_tile -rd in_def=$(TILE_FINAL)/tess_tile.def \
+	  -rd in_files="$(TILE_GDS)" -rd seal_file="" -rd layer_map="" \
+	  -rd tech_file=$(TILE_FINAL)/tess_tile.lyt -rd out_file=$(TILE_FINAL)/tess_tile.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE_LOGS)/$(1); test $${PIPESTATUS[0]} -eq 0
+endef
+
+$(TILE_DB)/12_final.odb: $(TILE_DB)/11_fill.odb $(call content,tile_final,$(TILE_DIR)/final.tcl $(TILE_CORNERS))
+	$(TILE_OPENROAD) $(TILE_DIR)/final.tcl 2>&1 | tee $(TILE_LOGS)/12_final.log; test $${PIPESTATUS[0]} -eq 0
+	$(call tile_stream,12_stream.log)
+
+# The ECO rewrites the final database, DEF and GDS in place, whether or
+# not it finds anything to repair.
+$(TILE_DB)/13_eco.odb: $(TILE_DB)/12_final.odb $(call content,tile_eco,$(TILE_DIR)/eco.tcl $(TILE_CORNERS))
+	$(TILE_OPENROAD) $(TILE_DIR)/eco.tcl 2>&1 | tee $(TILE_LOGS)/13_eco.log; test $${PIPESTATUS[0]} -eq 0
+	$(call tile_stream,13_stream.log)
+
+# ----------------------------------------------------------------------------
+# Views of the routed tile
+# ----------------------------------------------------------------------------
+
+$(TILE_VIEWS)/tess_tile.lef: $(TILE_DB)/13_eco.odb $(call content,tile_views,$(TILE_DIR)/views.tcl $(TILE_FUNC_SDC))
+	export TILE_VIEW_CORNER=SS; $(TILE_OPENROAD) $(TILE_DIR)/views.tcl 2>&1 | tee $(TILE_LOGS)/14_views_ss.log; test $${PIPESTATUS[0]} -eq 0
+	export TILE_VIEW_CORNER=FF; $(TILE_OPENROAD) $(TILE_DIR)/views.tcl 2>&1 | tee $(TILE_LOGS)/14_views_ff.log; test $${PIPESTATUS[0]} -eq 0
+	export TILE_VIEW_CORNER=TT; $(TILE_OPENROAD) $(TILE_DIR)/views.tcl 2>&1 | tee $(TILE_LOGS)/14_views_tt.log; test $${PIPESTATUS[0]} -eq 0
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: tile-synth tile-floorplan tile-scan tile-grid tile-global-place tile-stitch tile-place tile-views tile-check
+.PHONY: tile-synth tile-floorplan tile-scan tile-grid tile-global-place tile-stitch tile-place
+.PHONY: tile-cts tile-global-route tile-detail-route tile-fill tile-final tile-eco tile-views tile-check
 tile-synth:        $(TILE_RESULTS)/1_synth.odb
 tile-floorplan:    $(TILE_DB)/2_floorplan.odb
 tile-scan:         $(TILE_DB)/3_scan_swap.odb
@@ -99,6 +150,12 @@ tile-grid:         $(TILE_DB)/4_grid.odb
 tile-global-place: $(TILE_DB)/5_global_place.odb
 tile-stitch:       $(TILE_DB)/6_scan_stitch.odb
 tile-place:        $(TILE_DB)/7_place.odb
+tile-cts:          $(TILE_DB)/8_cts.odb
+tile-global-route: $(TILE_DB)/9_global_route.odb
+tile-detail-route: $(TILE_DB)/10_detail_route.odb
+tile-fill:         $(TILE_DB)/11_fill.odb
+tile-final:        $(TILE_DB)/12_final.odb
+tile-eco:          $(TILE_DB)/13_eco.odb
 tile-views:        $(TILE_VIEWS)/tess_tile.lef
 
 tile-check: $(TILE_DB)/7_place.odb

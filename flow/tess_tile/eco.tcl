@@ -1,0 +1,112 @@
+# ============================================================================
+# eco.tcl
+# Timing ECO on the routed tile from extracted parasitics
+# ============================================================================
+
+source $::env(TILE_DIR)/open.tcl
+source $::env(TILE_DIR)/corners.tcl
+
+set final $::env(TILE_FINAL)
+tile_open_corners $final/tess_tile.odb
+read_spef -corner slow $final/tess_tile.spef
+read_spef -corner fast $final/tess_tile.spef
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+tile_report_timing $::env(TILE_REPORTS)/eco_before.rpt "ECO, before"
+
+# ----------------------------------------------------------------------------
+# Violations
+# ----------------------------------------------------------------------------
+
+# A small hold margin is kept here too, for flat timing at the top. A
+# larger one from the environment forces a round, to exercise the stage.
+set hold_margin [expr {[info exists ::env(TILE_ECO_HOLD_MARGIN)] ? $::env(TILE_ECO_HOLD_MARGIN) : 4.0}]
+set setup_worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+set hold_worst  1e30
+foreach corner {slow fast} {
+  set hold_worst [expr {min($hold_worst, 1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min])}]
+}
+set repair [expr {$setup_worst < 0 || $hold_worst < $hold_margin}]
+puts [format "ECO: setup WNS %.1f ps, hold WNS %.1f ps, %s" $setup_worst $hold_worst \
+  [expr {$repair ? "repairing" : "nothing to repair"}]]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+if {$repair} {
+  set block [ord::get_db_block]
+
+  # Placement before the edits, to find new, resized and moved cells
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  if {$setup_worst < 0} {
+    repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose
+
+  # Wires of every net on a changed cell are taken up and routed again.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "ECO: [dict size $touched] nets to route again"
+
+  global_route -end_incremental -verbose \
+    -congestion_report_file $::env(TILE_REPORTS)/congestion_eco.rpt
+  detailed_route \
+    -output_drc $::env(TILE_REPORTS)/eco_drc.rpt \
+    -verbose    1
+  set markers [detailed_route_num_drvs]
+  if {$markers > 0 || ![design_is_routed -verbose]} {
+    tile_save 13_eco_failed
+    error "ECO route left $markers markers or open nets"
+  }
+
+  set fillers {}
+  foreach vt {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fillers
+  check_placement -verbose
+  global_connect
+  tile_check_supplies
+}
+
+# ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+
+# The database and DEF are written before any extraction, and the GDS is
+# streamed from the DEF after this session.
+write_db      $final/tess_tile.odb
+write_def     $final/tess_tile.def
+write_verilog $final/tess_tile.v
+tile_save 13_eco
+
+if {$repair} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $final/tess_tile.spef
+  read_spef -corner slow $final/tess_tile.spef
+  read_spef -corner fast $final/tess_tile.spef
+}
+tile_report_timing $::env(TILE_REPORTS)/eco_after.rpt "ECO, after"
