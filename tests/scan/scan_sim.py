@@ -324,7 +324,10 @@ def swap_scan_inputs(netlist, first, second):
     for inst in spans:
         start, end = inst["span"]
         block = text[start:end]
-        changed, count = re.subn(r"\.SI\((.*?)\)", lambda m: ".SI(%s)" % other[inst["name"]], block, count=1)
+        net = other[inst["name"]]
+        # An escaped name ends at white space
+        pin = ".SI(%s%s)" % (net, " " if net.startswith("\\") else "")
+        changed, count = re.subn(r"\.SI\((\\\S+ |[^()]*)\)", lambda match: pin, block, count=1)
         if count != 1:
             raise CheckError("no SI pin on %s" % inst["name"])
         text = text[:start] + changed + text[end:]
