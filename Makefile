@@ -31,6 +31,13 @@ content  = $(shell mkdir -p $(STAMPS); \
 include flow/tess_tile/tile.mk
 include flow/tess/top.mk
 
+# ----------------------------------------------------------------------------
+# Own simulations
+# ----------------------------------------------------------------------------
+
+include tests/fourstate/fourstate.mk
+include tests/scan/scan.mk
+
 place: tile-place top-place
 
 # ----------------------------------------------------------------------------
