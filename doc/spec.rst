@@ -346,33 +346,59 @@ record of section 3.8 without its tag and the 13 zero bits above the index.
 
 The queue is eight banks of ``fakeregfile_128x64``, each behind the wrapper
 ``queue_ram``. The low three bits of a tag select one of eight slots, and
-slot ``s`` owns rows ``16s`` to ``16s + 15`` of every bank. Step ``j`` of
-the patch in slot ``s`` is written to row ``16s + ((j >> 2) mod 16)`` of
-bank pair ``l = j mod 4``, slot 0 to bank ``2l`` and slot 1 to bank
-``2l + 1``. One row across all eight banks holds four consecutive steps, in
-order, and is one beat on the record port: bank ``b`` drives
-``rec_data[64b+63:64b]``.
+slot ``s`` owns rows ``16s`` to ``16s + 15`` of every bank. The 16 rows of a
+slot form one ring, which the patches of that slot fill in tag order
+(``t``, ``t + 8``, ``t + 16`` and so on). One row across all eight banks
+holds four consecutive steps of one patch, in order, and is one beat on the
+record port: bank ``b`` drives ``rec_data[64b+63:64b]``.
 
-A slot is a circular buffer of 64 steps. Step ``j`` of a patch may be
-written only when ``(j >> 2) < read_rows + 16``, where ``read_rows`` counts
-the rows of that same patch whose four steps the drain has read. The count
-belongs to the patch, not to the slot: it starts at zero when the patch may
-first write (for patch ``t + 8``, when the last row of patch ``t`` is read),
-and beats of patch ``t`` that still wait in the drain for ``rec_ready`` never
-move it.
+Each patch has a base row ``b`` in its slot. The first patch of a slot after
+reset has base 0, and patch ``t + 8`` has base ``b(t) + rows(t)`` modulo 16,
+where ``rows(t) = ceil(steps / 4)`` is the number of rows that patch ``t``
+occupies. A partial last row is not shared with the next patch, because a
+beat carries one patch, and a culled patch occupies no rows. Step ``j`` of a
+patch with base ``b`` in slot ``s`` is written to row
+``16s + ((b + (j >> 2)) mod 16)`` of bank pair ``l = j mod 4``, slot 0 of
+the step to bank ``2l`` and slot 1 to bank ``2l + 1``.
 
-The tag is four bits wide, and up to sixteen patches are in flight. Patches
-``t`` and ``t + 8`` share slot ``t mod 8``. A step of patch ``t + 8`` may be
-written only once the last row of patch ``t`` has been read, and until then
-it waits in its slice FIFO without requesting. A tag ``t + 16`` is assigned
-only after patch ``t`` has drained completely, so the distributor may wait
-for a tag. The second set of eight tags hides the tile's setup latency,
-because a patch can be taken and set up while the patch eight before it
+Queue control keeps two row counts for each slot, modulo 32 and without
+wrapping at 16: ``read_rows``, the rows that the drain has read across all
+patches of the slot, and the end of the last patch of the slot that has
+written its last step. That end is the unwrapped base ``B`` of the next
+patch, whose base row is ``b = B mod 16``. A row counts as read when the drain issues the read of its four
+steps, or of the patch's last step for a partial last row. Rows of an older
+patch that the drain has not yet read, because it waits for ``rec_ready``,
+do not count. Step ``j`` of a patch may be written only when both of the
+following hold:
+
+* the patch before it in the slot has written its last step or was culled,
+  so that ``B`` is known, and
+* ``B + (j >> 2) < read_rows + 16``, that is, its ring row is free.
+
+Until then the step waits in its slice FIFO without requesting. Only the
+oldest patch of a slot that has not written its last step can write, so the
+rows of a slot are written in tag order and read in the same order. A step
+that is still to be written lies fewer than 32 rows ahead of ``read_rows``,
+so the comparison is made modulo 32.
+
+The tag is four bits wide, and up to sixteen patches are in flight, so at
+most two patches share a slot. A tag ``t + 16`` is assigned only after
+patch ``t`` has drained completely, so the distributor may wait for a tag.
+The second set of eight tags hides the tile's setup latency, because a
+patch can be taken, set up and written while the patch eight before it
 still drains (section 5).
 
-Queue control keeps, for each slot, the count of steps written and whether
-the last step has been written. Steps of one patch are written in order,
-because a slice grants them in order and all lanes have the same latency.
+Queue control also keeps, for each tag, the count of steps written and
+whether the last step has been written. Steps of one patch are written in
+order, because a slice grants them in order and all lanes have the same
+latency.
+
+The ring cannot deadlock, because a patch waits only on older patches of
+its slot. When a patch becomes the head, the patch before it in the slot has
+been read completely, so ``read_rows`` is the head's base plus the rows of
+the head already read. The head can therefore always write the 16 rows from
+its read position, and the next patch of the slot writes nothing before the
+head's last step.
 
 4.4 Arbitration
 ---------------
@@ -392,16 +418,17 @@ are registered a clock ahead of the grant.
 4.5 Drain
 ---------
 
-The drain reads only the head slot, one row a clock. Each beat carries the
-head patch's steps from its first unsent step up to the end of that row or
-to the last written step, whichever comes first. ``rec_keep[b]`` marks the
-records of that range whose kind is not 00, so a row that is still being
-filled can go out in several beats, each record exactly once. ``rec_last``
-marks the beat that carries the patch's last step. The head advances when
-the drain issues the read of the head patch's last row, so the next patch's
-first row is read in the following clock, and a culled head is released in
-one clock without a beat. The patch's tag becomes free for patch ``t + 16``
-when the beat with ``rec_last`` is taken.
+The drain reads only the head slot, one row a clock, from the head patch's
+base row round the ring. Each beat carries the head patch's steps from its
+first unsent step up to the end of that row or to the last written step,
+whichever comes first. ``rec_keep[b]`` marks the records of that range whose
+kind is not 00, so a row that is still being filled can go out in several
+beats, each record exactly once. ``rec_last`` marks the beat that carries
+the patch's last step. The head advances when the drain issues the read of
+the head patch's last row, so the next patch's first row is read in the
+following clock, and a culled head is released in one clock without a beat.
+The patch's tag becomes free for patch ``t + 16`` when the beat with
+``rec_last`` is taken.
 
 4.6 Head-patch bound
 --------------------

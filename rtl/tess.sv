@@ -129,7 +129,9 @@ module tess
 
   logic [TAG_WIDTH-1:0]                  head_tag;
   logic [TAG_WIDTH-1:0]                  head_tag_next;
-  logic [11:0]                           row_limit_next;
+  logic [7:0][4:0]                       slot_base;
+  logic [7:0][4:0]                       slot_offset;
+  logic [7:0]                            writer_msb;
   logic                                  pace_valid;
   logic [TAG_WIDTH-1:0]                  pace_tag;
   logic                                  head_caught_up;
@@ -188,7 +190,8 @@ module tess
       .handoff_tag     (handoff_tag),
       .head_tag        (head_tag),
       .head_tag_next   (head_tag_next),
-      .row_limit_next  (row_limit_next),
+      .slot_offset     (slot_offset),
+      .writer_msb      (writer_msb),
       .pace_valid      (pace_valid),
       .pace_tag        (pace_tag),
       .head_caught_up  (head_caught_up),
@@ -234,7 +237,8 @@ module tess
   // ==========================================================================
 
   logic [NUM_LANES-1:0]                    lane_write_valid;
-  logic [NUM_LANES-1:0][2:0]               lane_write_slot;
+  logic [NUM_LANES-1:0][TAG_WIDTH-1:0]     lane_write_tag;
+  logic [NUM_LANES-1:0][4:0]               lane_write_row;
   logic [NUM_LANES-1:0]                    lane_write_last;
   logic [NUM_BANKS-1:0]                    bank_write_valid;
   logic [NUM_BANKS-1:0][6:0]               bank_write_address;
@@ -262,15 +266,17 @@ module tess
       .rst_n        (lane_reset_n),
       .step_valid   (lane_valid[l]),
       .step         (lane_step),
+      .slot_base    (slot_base),
       .write_valid  (write_valid),
       .write_address(write_address),
+      .write_tag    (lane_write_tag[l]),
+      .write_row    (lane_write_row[l]),
       .write_even   (write_even),
       .write_odd    (write_odd),
       .write_last   (lane_write_last[l])
     );
 
     assign lane_write_valid[l] = write_valid;
-    assign lane_write_slot[l]  = write_address[6:4];
 
     assign bank_write_valid[2*BANK_PAIR[l]]     = write_valid;
     assign bank_write_valid[2*BANK_PAIR[l]+1]   = write_valid;
@@ -319,7 +325,8 @@ module tess
     .culled_release_valid(culled_release_valid),
     .culled_release_tag  (culled_release_tag),
     .lane_write_valid    (lane_write_valid),
-    .lane_write_slot     (lane_write_slot),
+    .lane_write_tag      (lane_write_tag),
+    .lane_write_row      (lane_write_row),
     .lane_write_last     (lane_write_last),
     .last_arrival        (last_arrival),
     .last_arrival_tag    (last_arrival_tag),
@@ -328,7 +335,9 @@ module tess
     .read_data           (read_data),
     .head_tag            (head_tag),
     .head_tag_next       (head_tag_next),
-    .row_limit_next      (row_limit_next),
+    .slot_base           (slot_base),
+    .slot_offset         (slot_offset),
+    .writer_msb          (writer_msb),
     .pace_valid          (pace_valid),
     .pace_tag            (pace_tag),
     .head_caught_up      (head_caught_up),

@@ -6,7 +6,8 @@
 module tess_drain
   import tess_pkg::*;
 #(
-  localparam int TAGS = 1 << TAG_WIDTH
+  localparam int TAGS  = 1 << TAG_WIDTH,
+  localparam int SLOTS = 8
 )
 (
   input  logic                                  clk,
@@ -32,10 +33,16 @@ module tess_drain
 
   // Lane writes and last-step arrivals
   input  logic [NUM_LANES-1:0]                  lane_write_valid,
-  input  logic [NUM_LANES-1:0][2:0]             lane_write_slot,
+  input  logic [NUM_LANES-1:0][TAG_WIDTH-1:0]   lane_write_tag,
+  input  logic [NUM_LANES-1:0][4:0]             lane_write_row,
   input  logic [NUM_LANES-1:0]                  lane_write_last,
   input  logic [NUM_TILES-1:0]                  last_arrival,
   input  logic [NUM_TILES-1:0][TAG_WIDTH-1:0]   last_arrival_tag,
+
+  // Queue rings
+  output logic [SLOTS-1:0][4:0]                 slot_base,
+  output logic [SLOTS-1:0][4:0]                 slot_offset,
+  output logic [SLOTS-1:0]                      writer_msb,
 
   // Queue read
   output logic                                  read_enable,
@@ -45,7 +52,6 @@ module tess_drain
   // Head state for the slices
   output logic [TAG_WIDTH-1:0]                  head_tag,
   output logic [TAG_WIDTH-1:0]                  head_tag_next,
-  output logic [11:0]                           row_limit_next,
   output logic                                  pace_valid,
   output logic [TAG_WIDTH-1:0]                  pace_tag,
   output logic                                  head_caught_up,
@@ -62,7 +68,6 @@ module tess_drain
   output logic [TAGS-1:0]                       check_generation
 );
 
-  localparam int SLOTS        = 8;
   localparam int BUFFER_DEPTH = 3;
   localparam int BEATS_AHEAD  = BUFFER_DEPTH + 1;
   localparam int NEAR_ROWS    = 7;
@@ -71,20 +76,21 @@ module tess_drain
   // Tag and slot state
   // --------------------------------------------------------------------------
 
-  // A tag is busy from its assignment until the head passes it. Patches t
-  // and t + 8 share a slot, and the slot counters belong to the tag in the
-  // window of eight from the head. Passing the head clears them a clock
-  // later, which is safe because patch t + 8 writes no earlier than five
-  // clocks after the head moves.
+  // A tag is busy from its assignment until the head passes it. The write
+  // counters belong to the tag, and passing the head clears them a clock
+  // later, so a head that moves to a tag not yet assigned finds them clear.
+  // Seven bits are enough, because a patch has at most 64 steps written
+  // before it becomes the head, and the head keeps its own count.
   logic [TAGS-1:0]                  tag_busy;
   logic [TAGS-1:0]                  tag_culled;
   logic [TAGS-1:0]                  last_seen;
-  logic [SLOTS-1:0][STEP_WIDTH-1:0] written;
-  logic [SLOTS-1:0]                 last_written;
+  logic [TAGS-1:0][6:0]             written;
+  logic [TAGS-1:0]                  last_written;
+  logic [TAGS-1:0][2:0]             tag_writes;
+  logic [TAGS-1:0]                  tag_last;
   logic [SLOTS-1:0]                 slot_busy;
   logic [SLOTS-1:0]                 slot_culled;
-  logic [SLOTS-1:0][2:0]            slot_writes;
-  logic [SLOTS-1:0]                 slot_last;
+  logic [SLOTS-1:0][6:0]            slot_written;
 
   logic [2:0]            head_slot;
   logic [TAG_WIDTH-1:0]  output_tag;
@@ -97,13 +103,13 @@ module tess_drain
   assign head_slot = head_tag[2:0];
 
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_writes[s] = '0;
-      slot_last[s]   = 1'b0;
+    for (int t = 0; t < TAGS; t++) begin
+      tag_writes[t] = '0;
+      tag_last[t]   = 1'b0;
       for (int l = 0; l < NUM_LANES; l++) begin
-        if (lane_write_valid[l] && lane_write_slot[l] == 3'(s)) begin
-          slot_writes[s] = slot_writes[s] + 3'd1;
-          slot_last[s]   = slot_last[s] || lane_write_last[l];
+        if (lane_write_valid[l] && lane_write_tag[l] == TAG_WIDTH'(t)) begin
+          tag_writes[t] = tag_writes[t] + 3'd1;
+          tag_last[t]   = tag_last[t] || lane_write_last[l];
         end
       end
     end
@@ -149,14 +155,14 @@ module tess_drain
       written      <= '0;
       last_written <= '0;
     end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (passed && passed_tag[2:0] == 3'(s)) begin
-          written[s]      <= '0;
-          last_written[s] <= 1'b0;
+      for (int t = 0; t < TAGS; t++) begin
+        if (passed && passed_tag == TAG_WIDTH'(t)) begin
+          written[t]      <= '0;
+          last_written[t] <= 1'b0;
         end else begin
-          written[s] <= written[s] + STEP_WIDTH'(slot_writes[s]);
-          if (slot_last[s]) begin
-            last_written[s] <= 1'b1;
+          written[t] <= written[t] + 7'(tag_writes[t]);
+          if (tag_last[t]) begin
+            last_written[t] <= 1'b1;
           end
         end
       end
@@ -164,14 +170,74 @@ module tess_drain
   end
 
   // Tag of each slot in the window
+  logic [SLOTS-1:0] window_msb;
+  logic [SLOTS-1:0] window_done;
+
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       logic [TAG_WIDTH-1:0] tag;
-      tag            = {head_tag[3] ^ (3'(s) < head_slot), 3'(s)};
-      slot_busy[s]   = tag_busy[tag];
-      slot_culled[s] = tag_culled[tag];
+      tag             = {head_tag[3] ^ (3'(s) < head_slot), 3'(s)};
+      window_msb[s]   = tag[3];
+      slot_busy[s]    = tag_busy[tag];
+      slot_culled[s]  = tag_culled[tag];
+      slot_written[s] = written[tag];
+      window_done[s]  = tag_busy[tag] && (tag_culled[tag] || last_written[tag] || tag_last[tag]);
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Queue rings
+  // --------------------------------------------------------------------------
+
+  // Each slot's 16 rows form a ring that the slot's patches fill in tag
+  // order. Row counts are kept modulo 32: the end of the last patch fully
+  // written, which is the base of the next, and the rows read. A patch
+  // writes only once the patch before it in the slot has written its last
+  // step, so only the oldest unfinished patch of a slot, the writer, ever
+  // writes, and a partial last row is not shared.
+  logic [SLOTS-1:0][4:0] slot_end;
+  logic [SLOTS-1:0][4:0] slot_read;
+  logic [SLOTS-1:0][4:0] end_next;
+  logic [SLOTS-1:0][4:0] read_next;
+  logic [SLOTS-1:0]      slot_row_read;
+  logic                  row_read;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      end_next[s] = slot_end[s];
+      for (int l = 0; l < NUM_LANES; l++) begin
+        if (lane_write_valid[l] && lane_write_last[l] && lane_write_tag[l][2:0] == 3'(s)) begin
+          end_next[s] = lane_write_row[l] + 5'd1;
+        end
+      end
+      slot_row_read[s] = row_read && head_slot == 3'(s);
+      read_next[s]     = slot_read[s] + 5'(slot_row_read[s]);
+    end
+  end
+
+  // The slices take the offset, the writer's base less the rows read, and
+  // the tag's top bit of the writer. The writer is found from the present
+  // head, so when the head passes a slot whose next patch has already
+  // finished, the slot moves on a clock later, long before a further patch
+  // can be assigned to it. The offset and the writer move in the same edge,
+  // so a new writer is never checked against the old writer's base.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_end    <= '0;
+      slot_read   <= '0;
+      slot_offset <= '0;
+      writer_msb  <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_end[s]    <= end_next[s];
+        slot_read[s]   <= read_next[s];
+        slot_offset[s] <= end_next[s] - read_next[s];
+        writer_msb[s]  <= window_msb[s] ^ window_done[s];
+      end
+    end
+  end
+
+  assign slot_base = slot_end;
 
   // --------------------------------------------------------------------------
   // Head pacing
@@ -230,7 +296,7 @@ module tess_drain
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       logic [STEP_WIDTH-1:0] rows;
-      rows = (written[s] + STEP_WIDTH'(3)) >> 2;
+      rows = STEP_WIDTH'((8'(slot_written[s]) + 8'd3) >> 2);
       if (head_slot == 3'(s)) begin
         rows = STEP_WIDTH'((9'(head_unread) + 9'(sent[1:0]) + 9'd3) >> 2);
       end
@@ -301,6 +367,7 @@ module tess_drain
   logic [2:0]            row_space;
   logic [2:0]            take;
   logic                  row_done;
+  logic [3:0]            head_row;
   logic [STEP_WIDTH-1:0] sent_after;
   logic                  last_beat;
   logic [3:0]            step_mask;
@@ -314,6 +381,7 @@ module tess_drain
   assign last_beat  = issue && head_complete && head_unread <= 7'(row_space);
   assign advance    = release_culled || last_beat;
   assign sent_after = sent + STEP_WIDTH'(take);
+  assign row_read   = issue && (row_done || last_beat);
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -324,39 +392,58 @@ module tess_drain
   // The banks read whenever the head is live, and only issued reads are
   // kept, so the read enable comes straight from a register.
   assign read_enable  = head_live;
-  assign read_address = {head_slot, sent[5:2]};
+  assign read_address = {head_slot, head_row};
 
   logic [TAG_WIDTH-1:0] next_head;
   logic [2:0]           next_slot;
-  logic [11:0]          head_row_limit;
-  logic [11:0]          limit_after_row;
   logic                 stay_busy;
   logic                 stay_culled;
   logic                 next_busy;
   logic                 next_culled;
 
   assign next_head   = head_tag + 1'b1;
+
+  // Writes of the head and the next patch, from the lanes directly
+  logic [2:0] head_writes;
+  logic [2:0] next_writes;
+  logic       head_last_write;
+  logic       next_last_write;
+
+  always_comb begin
+    head_writes     = '0;
+    next_writes     = '0;
+    head_last_write = 1'b0;
+    next_last_write = 1'b0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (lane_write_valid[l] && lane_write_tag[l] == head_tag) begin
+        head_writes     = head_writes + 3'd1;
+        head_last_write = head_last_write || lane_write_last[l];
+      end
+      if (lane_write_valid[l] && lane_write_tag[l] == next_head) begin
+        next_writes     = next_writes + 3'd1;
+        next_last_write = next_last_write || lane_write_last[l];
+      end
+    end
+  end
   assign next_slot   = next_head[2:0];
   assign stay_busy   = tag_busy[head_tag] || (assign_valid && assign_tag == head_tag);
   assign stay_culled = (assign_valid && assign_tag == head_tag) ? assign_culled : tag_culled[head_tag];
   assign next_busy   = tag_busy[next_head] || (assign_valid && assign_tag == next_head);
   assign next_culled = (assign_valid && assign_tag == next_head) ? assign_culled : tag_culled[next_head];
 
-  // The slices register the next head state themselves, so each of them
-  // holds a copy that moves with the drain's own registers.
-  assign head_tag_next  = advance ? next_head : head_tag;
-  assign row_limit_next = advance ? 12'd16 : (issue && row_done) ? limit_after_row : head_row_limit;
+  // The slices register the next head tag themselves, so each of them
+  // holds a copy that moves with the drain's own register.
+  assign head_tag_next = advance ? next_head : head_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_tag        <= '0;
       sent            <= '0;
+      head_row        <= '0;
       head_unread     <= '0;
       head_complete   <= 1'b0;
       head_live       <= 1'b0;
       release_culled  <= 1'b0;
-      head_row_limit  <= 12'd16;
-      limit_after_row <= 12'd17;
       head_caught_up  <= 1'b1;
       drain_backlog   <= 1'b0;
       culled_release_valid <= 1'b0;
@@ -364,21 +451,21 @@ module tess_drain
       if (advance) begin
         head_tag        <= next_head;
         sent            <= '0;
-        head_unread     <= 7'(written[next_slot] + STEP_WIDTH'(slot_writes[next_slot]));
-        head_complete   <= last_written[next_slot] || slot_last[next_slot];
+        head_row        <= slot_read[next_slot][3:0];
+        head_unread     <= written[next_head] + 7'(next_writes);
+        head_complete   <= last_written[next_head] || next_last_write;
         head_live       <= next_busy && !next_culled;
         release_culled  <= next_busy && next_culled;
       end else begin
         if (issue) begin
           sent <= sent_after;
         end
-        head_unread     <= head_unread + 7'(slot_writes[head_slot]) - (issue ? 7'(take) : 7'd0);
-        head_complete   <= head_complete || slot_last[head_slot];
+        head_row        <= head_row + 4'(row_read);
+        head_unread     <= head_unread + 7'(head_writes) - (issue ? 7'(take) : 7'd0);
+        head_complete   <= head_complete || head_last_write;
         head_live       <= stay_busy && !stay_culled;
         release_culled  <= stay_busy && stay_culled;
       end
-      head_row_limit  <= row_limit_next;
-      limit_after_row <= row_limit_next + 12'd1;
       head_caught_up  <= !available;
       drain_backlog   <= available && !room;
       culled_release_valid <= release_culled;
@@ -605,6 +692,13 @@ module tess_drain
 
   a_unread_bound: assert property (@(posedge clk) disable iff (!rst_n)
     head_unread <= 7'd64);
+
+  // A lane writes only to a ring row that the drain has read
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_ring_check
+    a_write_row_free: assert property (@(posedge clk) disable iff (!rst_n)
+      !lane_write_valid[l]
+      || 5'(lane_write_row[l] - slot_read[lane_write_tag[l][2:0]]) < 5'd16);
+  end
 
   a_beat_kept: assert property (@(posedge clk) disable iff (!rst_n)
     !rec_valid || rec_keep != '0);

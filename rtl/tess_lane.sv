@@ -11,20 +11,24 @@ module tess_lane
 
   input  logic                    step_valid,
   input  logic [W-1:0]            step,
+  input  logic [7:0][4:0]         slot_base,
 
   output logic                    write_valid,
   output logic [6:0]              write_address,
+  output logic [TAG_WIDTH-1:0]    write_tag,
+  output logic [4:0]              write_row,
   output logic [RECORD_WIDTH-1:0] write_even,
   output logic [RECORD_WIDTH-1:0] write_odd,
   output logic                    write_last
 );
 
-  logic                 input_valid;
+  logic                  input_valid;
   logic [SLOT_WIDTH-1:0] input_slot0;
   logic [SLOT_WIDTH-1:0] input_slot1;
-  logic [3:0]           input_row;
-  logic [TAG_WIDTH-1:0] input_tag;
-  logic                 input_last;
+  logic [4:0]            input_row;
+  logic [TAG_WIDTH-1:0]  input_tag;
+  logic                  input_last;
+  logic [4:0]            ring_row;
 
   // Input register after the pocket multiplexers
   always_ff @(posedge clk) begin
@@ -38,7 +42,7 @@ module tess_lane
   always_ff @(posedge clk) begin
     input_slot0 <= step[STEP_SLOT0_LSB +: SLOT_WIDTH];
     input_slot1 <= step[STEP_SLOT1_LSB +: SLOT_WIDTH];
-    input_row   <= step[STEP_INDEX_LSB + 2 +: 4];
+    input_row   <= step[STEP_INDEX_LSB + 2 +: 5];
     input_tag   <= step[STEP_TAG_LSB +: TAG_WIDTH];
     input_last  <= step[STEP_LAST_BIT];
   end
@@ -48,6 +52,9 @@ module tess_lane
                                                      input logic [TAG_WIDTH-1:0] tag);
     return {slot[SLOT_WIDTH-1 -: 2], tag, 13'd0, slot[PAYLOAD_WIDTH-1:0]};
   endfunction
+
+  // Ring row, counted from the patch's base row in its slot
+  assign ring_row = input_row + slot_base[input_tag[2:0]];
 
   // Output register, written to the queue at the next edge
   always_ff @(posedge clk) begin
@@ -59,7 +66,9 @@ module tess_lane
   end
 
   always_ff @(posedge clk) begin
-    write_address <= {input_tag[2:0], input_row};
+    write_address <= {input_tag[2:0], ring_row[3:0]};
+    write_tag     <= input_tag;
+    write_row     <= ring_row;
     write_even    <= record(input_slot0, input_tag);
     write_odd     <= record(input_slot1, input_tag);
     write_last    <= input_last;

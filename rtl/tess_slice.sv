@@ -6,7 +6,8 @@
 module tess_slice
   import tess_pkg::*;
 #(
-  localparam int TAGS = 1 << TAG_WIDTH
+  localparam int TAGS  = 1 << TAG_WIDTH,
+  localparam int SLOTS = 8
 )
 (
   input  logic                                clk,
@@ -28,7 +29,8 @@ module tess_slice
   // Queue state
   input  logic [TAG_WIDTH-1:0]                head_tag,
   input  logic [TAG_WIDTH-1:0]                head_tag_next,
-  input  logic [11:0]                         row_limit_next,
+  input  logic [SLOTS-1:0][4:0]               slot_offset,
+  input  logic [SLOTS-1:0]                    writer_msb,
   input  logic                                pace_valid,
   input  logic [TAG_WIDTH-1:0]                pace_tag,
   input  logic                                head_caught_up,
@@ -61,19 +63,35 @@ module tess_slice
   // Queue row check
   // --------------------------------------------------------------------------
 
-  // A step may be written only while its queue row is free. Patch t + 8
-  // waits until patch t, which shares its slot, has left the head.
+  // A step may be written only by the writer of its slot, the oldest patch
+  // there that has not written its last step, and only while its ring row
+  // is free. The offset is the writer's base row less the rows read, so
+  // the row's distance ahead of the read point is the offset plus the
+  // step's row in its patch. A step that is still to be written lies fewer
+  // than 32 rows ahead, so the distance is taken modulo 32.
   function automatic logic row_open(input logic [W-1:0] step,
-                                    input logic [TAG_WIDTH-1:0] head,
-                                    input logic [11:0] limit);
-    logic [STEP_WIDTH-1:0] index;
-    logic [TAG_WIDTH-1:0]  distance;
-    index    = step[STEP_INDEX_LSB +: STEP_WIDTH];
-    distance = step[STEP_TAG_LSB +: TAG_WIDTH] - head;
-    if (distance == '0) begin
-      return {1'b0, index[STEP_WIDTH-1:2]} < limit;
+                                    input logic [SLOTS-1:0][4:0] offset,
+                                    input logic [SLOTS-1:0] writer);
+    logic [2:0] slot;
+    logic [4:0] distance;
+    slot     = step[STEP_TAG_LSB +: 3];
+    distance = step[STEP_INDEX_LSB + 2 +: 5] + offset[slot];
+    return step[STEP_TAG_LSB + 3] == writer[slot] && !distance[4];
+  endfunction
+
+  // The same check on a step that arrives late from the tile. The distance
+  // is formed for every slot and the step's slot only selects the result,
+  // so the tag does not wait for an offset to be selected before the add.
+  function automatic logic arrival_row_open(input logic [W-1:0] step,
+                                            input logic [SLOTS-1:0][4:0] offset,
+                                            input logic [SLOTS-1:0] writer);
+    logic [SLOTS-1:0] free;
+    logic [4:0]       distance;
+    for (int s = 0; s < SLOTS; s++) begin
+      distance = step[STEP_INDEX_LSB + 2 +: 5] + offset[s];
+      free[s]  = !distance[4] && writer[s] == step[STEP_TAG_LSB + 3];
     end
-    return !distance[TAG_WIDTH-1] && index < STEP_WIDTH'(64);
+    return free[step[STEP_TAG_LSB +: 3]];
   endfunction
 
   // --------------------------------------------------------------------------
@@ -99,21 +117,26 @@ module tess_slice
     end
   end
 
-  // Local copies of the drain's head tag and row limit, loaded in the same
-  // edge as the drain's own, so that the head state fans out from a
-  // register in each slice. The keep attribute stops synthesis from merging
-  // the eight copies with the drain's register.
-  logic [TAG_WIDTH-1:0] local_head;
-  logic [11:0]          local_limit;
+  // Local copies of the drain's head tag and ring state, so that they fan
+  // out from a register in each slice. The head tag is loaded in the same
+  // edge as the drain's own register, the ring state a clock after the
+  // drain's, so a row or a writer is seen a clock late, which only delays
+  // a request. The keep attribute stops synthesis from merging the eight
+  // copies with the drain's registers.
+  logic [TAG_WIDTH-1:0]  local_head;
+  logic [SLOTS-1:0][4:0] local_offset;
+  logic [SLOTS-1:0]      local_writer;
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      local_head  <= '0;
-      local_limit <= 12'd16;
+      local_head   <= '0;
+      local_offset <= '0;
+      local_writer <= '0;
     end else begin
-      local_head  <= head_tag_next;
-      local_limit <= row_limit_next;
+      local_head   <= head_tag_next;
+      local_offset <= slot_offset;
+      local_writer <= writer_msb;
     end
   end
 
@@ -324,23 +347,20 @@ module tess_slice
   end
 
   // Open-row and head flags
-  // An entry's row check is made when it is written. After that every entry
-  // takes the cheap part of the check each clock, whether its patch has
-  // entered the window of eight and its step lies in the first 16 rows, and
-  // the oldest two also take the full check. A row only ever opens, so a
-  // set flag stays set.
-  function automatic logic window_open(input logic [W-1:0] step,
-                                       input logic [TAG_WIDTH-1:0] head);
-    logic [TAG_WIDTH-1:0] distance;
-    distance = step[STEP_TAG_LSB +: TAG_WIDTH] - head;
-    return !distance[TAG_WIDTH-1] && step[STEP_INDEX_LSB + 6 +: STEP_WIDTH - 6] == '0;
-  endfunction
+  // Every entry takes the row check when it is written and again each
+  // clock, so that the steps of a row that frees, or of a patch that becomes
+  // its slot's writer, can request together. A row only ever opens for the
+  // step that waits on it, so a set flag stays set. The check on arrival is
+  // made on the tile's two steps before they are steered to the banks,
+  // which keeps the write pointer's fanout off the path.
+  logic [1:0] arrival_open;
+  logic       even_write_open;
+  logic       odd_write_open;
 
-  logic even_now_open;
-  logic odd_now_open;
-
-  assign even_now_open = row_open(even_word, local_head, local_limit);
-  assign odd_now_open  = row_open(odd_word, local_head, local_limit);
+  assign arrival_open[0] = arrival_row_open(tile_step_data[W-1:0], local_offset, local_writer);
+  assign arrival_open[1] = arrival_row_open(tile_step_data[2*W-1:W], local_offset, local_writer);
+  assign even_write_open = write_pointer[0] ? arrival_open[1] : arrival_open[0];
+  assign odd_write_open  = write_pointer[0] ? arrival_open[0] : arrival_open[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -348,16 +368,14 @@ module tess_slice
     end else begin
       for (int r = 0; r < BANK_DEPTH; r++) begin
         if (entry_write[2*r]) begin
-          entry_open[2*r] <= row_open(even_write_data, local_head, local_limit);
+          entry_open[2*r] <= even_write_open;
         end else begin
-          entry_open[2*r] <= entry_open[2*r] || window_open(even_bank[r], local_head)
-                          || (even_select[r] && even_now_open);
+          entry_open[2*r] <= entry_open[2*r] || row_open(even_bank[r], local_offset, local_writer);
         end
         if (entry_write[2*r+1]) begin
-          entry_open[2*r+1] <= row_open(odd_write_data, local_head, local_limit);
+          entry_open[2*r+1] <= odd_write_open;
         end else begin
-          entry_open[2*r+1] <= entry_open[2*r+1] || window_open(odd_bank[r], local_head)
-                            || (odd_select[r] && odd_now_open);
+          entry_open[2*r+1] <= entry_open[2*r+1] || row_open(odd_bank[r], local_offset, local_writer);
         end
       end
     end
