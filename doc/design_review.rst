@@ -11,7 +11,9 @@ case, its severity, the fix taken into the specification and the test or
 run that covers it. Findings R1 to R11 come from the first review of the
 plan, and S1 to S6 from a second review of the same plan. C1 to C8 come from
 the review of the architecture change that registered the grant and allowed
-sixteen patches in flight (specification, sections 4.3 to 4.7 and 5).
+sixteen patches in flight (specification, sections 4.3 to 4.7 and 5), and
+D1 and D2 from the review of the later change that made each queue slot a
+ring shared by its patches (section 4.3).
 
 .. table:: Review findings
 
@@ -72,4 +74,10 @@ sixteen patches in flight (specification, sections 4.3 to 4.7 and 5).
          perform a phantom access
    C8    Reset release is the fourth edge only away from the first flop's       low      The specification gives the fourth or fifth edge                   Bench reset runs
          recovery window; ``rec_ready`` cannot be registered before use                  and names ``rec_ready`` as the one input used unregistered
+   D1    With a ring, patch ``t + 8`` writes while patch ``t`` is the head, so  high     Write counts, last flags and bases are kept per tag; the drain,   Every bench run checks each record in order; ``power_virus``
+         one write count per slot serves two patches and either mixes their              hold and ``rec_last`` read the head tag's entry                   runs 769 patches through every slot
+         records or deadlocks the head
+   D2    A row count that never counts a partial last row drifts one row per    high     A patch's last row counts as read when its last step is read;     ``quad4_stream`` and ``power_virus`` (hundreds of patches
+         patch behind the bases, and deadlocks after 16 patches of a slot                the drain takes its read row from the slot's rows-read count,     with partial last rows per slot); RTL assertion
+                                                                                         and a lane never writes an unread ring row                        ``a_write_row_free``
    ===== ====================================================================== ======== ================================================================= ==========================================================

@@ -304,7 +304,7 @@ The units are listed below in data-flow order.
    Crossbar slice (x8)      top     Ten-step FIFO, lane requests, credit return, head pacing (``step_hold``)
    Lane arbiters            top     One arbiter per lane over the eight slices
    Index-builder lane (x4)  top     Expands the two records of a step and forms the queue address
-   Queue control, drain     top     Per-slot write counters, read addressing, 512-bit output stage
+   Queue control, drain     top     Per-tag write counters, slot rings, read addressing, 512-bit output stage
    APB block                top     APB slave, clock-domain crossing, registers and counters
    ======================== ======= =====================================================================
 
@@ -857,8 +857,8 @@ includes its taps.
    Level                             Estimate     Synthesized    Placed
    ================================= ============ ============== ===================
    Tile                              26,000       22,862         21,926 (tile-place-1)
-   Top, own cells                    19,000       58,282         (top-place-2)
-   Unit, eight tiles and the top     227,000      241,178        --
+   Top, own cells                    19,000       58,084         (top-place-3)
+   Unit, eight tiles and the top     227,000      240,980        --
    ================================= ============ ============== ===================
 
 The top is three times its estimate. Its eight slice FIFOs alone hold

@@ -23,4 +23,5 @@ run did not reach that figure.
    ``top-place-1``      ``530a389`` top   detailed placement   -47.4 ps -47.4 ps +10.6 ps stopped  --  28.1% of 35,808 um2
    ``bench-2``          ``ecf7be1`` unit  bench                --       --       --       --       --  --
    ``top-place-2``      ``ecf7be1`` top   detailed placement   -57.0 ps -57.0 ps +10.6 ps --       --  26.6% of 35,718 um2
+   ``bench-3``          ``a6382ec`` unit  bench                --       --       --       --       --  --
    ==================== =========== ===== ==================== ======== ======== ======== ======== === ====================
