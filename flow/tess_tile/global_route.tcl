@@ -10,6 +10,47 @@ tile_open_corners $::env(TILE_DB)/8_cts.odb
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # ----------------------------------------------------------------------------
+# Dead drivers
+# ----------------------------------------------------------------------------
+
+# Synthesis buffered each scan output from a tie cell. The stitch moves the
+# port onto its chain but leaves those buffers on a net of the port's name,
+# which a written netlist then drives twice. Buffers and ties that drive
+# nothing go before routing, which would leave stubs where their pins were.
+set block [ord::get_db_block]
+set removed 0
+while 1 {
+  set dead {}
+  foreach inst [$block getInsts] {
+    if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {TIE*} [[$inst getMaster] getName]]} continue
+    # The tree's dummy loads have no output net and are kept.
+    set outputs 0
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      incr outputs
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+    if {$outputs > 0 && $loads == 0} { lappend dead $inst }
+  }
+  if {![llength $dead]} break
+  foreach inst $dead {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    puts "dead driver [$inst getName] ([[$inst getMaster] getName])"
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+    }
+    incr removed
+  }
+}
+puts "dead drivers removed: $removed"
+
+# ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 
