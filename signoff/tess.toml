@@ -7,6 +7,11 @@ include = ["signoff/tess.limits.toml", "signoff/tess.power.toml"]
 design  = "design.json"
 patience = 4
 
+# The tile's views come from its routed database; an early run of the top
+# may point them at the placed tile's instead (-D tile_views=...).
+[vars]
+tile_views = "build/tess_tile/views"
+
 [files]
 synth = "build/tess/results/asap7/tess/base/1_2_yosys.v"
 odb   = "build/tess/final/tess.odb"
@@ -28,9 +33,9 @@ model = ["rtl/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "tess_tile"
-lef  = "build/tess_tile/views/tess_tile.lef"
+lef  = "$tile_views/tess_tile.lef"
 gds  = "build/tess_tile/final/tess_tile.gds"
-lib  = { slow = "build/tess_tile/views/tess_tile_ss.lib", typical = "build/tess_tile/views/tess_tile_tt.lib", fast = "build/tess_tile/views/tess_tile_ff.lib" }
+lib  = { slow = "$tile_views/tess_tile_ss.lib", typical = "$tile_views/tess_tile_tt.lib", fast = "$tile_views/tess_tile_ff.lib" }
 
 # Drivers and loads of every port
 [[timing.port]]
