@@ -26,17 +26,28 @@ set hold_worst  1e30
 foreach corner {slow fast} {
   set hold_worst [expr {min($hold_worst, 1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min])}]
 }
-set repair [expr {$setup_worst < 0 || $hold_worst < $hold_margin}]
-puts [format "ECO: setup WNS %.1f ps, hold WNS %.1f ps, %s" $setup_worst $hold_worst \
-  [expr {$repair ? "repairing" : "nothing to repair"}]]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+
+# An output port must not share its driver with the logic. A chain's last
+# flop can drive the port and functional gates at once.
+set block [ord::get_db_block]
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  if {[llength [$net getITerms]] > 1} { lappend bare_ports $bterm }
+}
+
+set repair [expr {$setup_worst < 0 || $hold_worst < $hold_margin || $electrical > 0 || [llength $bare_ports] > 0}]
+puts [format "ECO: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and capacitance misses, %d bare output ports, %s" \
+  $setup_worst $hold_worst $electrical [llength $bare_ports] [expr {$repair ? "repairing" : "nothing to repair"}]]
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
 if {$repair} {
-  set block [ord::get_db_block]
-
   # Placement before the edits, to find new, resized and moved cells
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -45,6 +56,31 @@ if {$repair} {
 
   remove_fillers
   global_route -start_incremental
+
+  # Port buffers go at the pin, and legalization moves them into a row.
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set index 0
+  foreach bterm $bare_ports {
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+    set buffer [odb::dbInst_create $block $buffer_master "eco_port_buffer_$index"]
+    set port_net [odb::dbNet_create $block "eco_port_net_$index"]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation [expr {[$box xMin] - [$buffer_master getWidth]}] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  global_connect
+
+  # The resizer estimates wires and misses some extracted slews, which
+  # read up to 24 ps over the 320 ps limit at FF, so it works to a margin.
+  if {$electrical > 0 || [llength $bare_ports] > 0} {
+    repair_design -slew_margin 15 -cap_margin 10
+  }
   if {$setup_worst < 0} {
     repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
   }
@@ -110,3 +146,4 @@ if {$repair} {
   read_spef -corner fast $final/tess_tile.spef
 }
 tile_report_timing $::env(TILE_REPORTS)/eco_after.rpt "ECO, after"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
