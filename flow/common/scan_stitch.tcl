@@ -32,7 +32,7 @@ proc scan_port_net {block name} {
 # chain stays local and all differ in length by one flop at most. The RTL
 # ties the scan outputs low, and those ties are taken off.
 proc scan_stitch {args} {
-  array set option {-flops {} -inputs {} -outputs {} -band 5.0}
+  array set option {-flops {} -inputs {} -outputs {} -band 5.0 -loop false}
   array set option $args
   set block [ord::get_db_block]
   set count [llength $option(-inputs)]
@@ -66,6 +66,13 @@ proc scan_stitch {args} {
     set last [expr {($c + 1) * $total / $count - 1}]
     set run [lrange $ordered $first $last]
     set first [expr {$last + 1}]
+
+    # A looped run goes out along its upper half and back along its lower
+    # half, so that it ends near where it starts, beside ports that share
+    # an edge.
+    if {$option(-loop)} {
+      set run [scan_loop $run]
+    }
 
     # Start each run at the end nearer its input port
     set input [lindex $option(-inputs) $c]
@@ -105,14 +112,44 @@ proc scan_stitch {args} {
   return $lengths
 }
 
-# A net left with a tie cell as its only pin loses both.
-proc scan_remove_tie {net} {
-  set iterms [$net getITerms]
-  if {[llength [$net getBTerms]] > 0 || [llength $iterms] > 1} return
-  foreach iterm $iterms {
-    set inst [$iterm getInst]
-    if {![string match TIE* [[$inst getMaster] getName]]} return
-    odb::dbInst_destroy $inst
+proc scan_loop {run} {
+  set keyed {}
+  foreach inst $run {
+    lassign [$inst getLocation] x y
+    lappend keyed [list $y $x [$inst getName] $inst]
   }
-  odb::dbNet_destroy $net
+  set by_height [lsort -integer -index 0 [lsort -index 2 $keyed]]
+  set half [expr {[llength $by_height] / 2}]
+  set lower [lsort -integer -decreasing -index 1 [lrange $by_height 0 [expr {$half - 1}]]]
+  set upper [lsort -integer -index 1 [lrange $by_height $half end]]
+  set looped {}
+  foreach item [concat $upper $lower] {
+    lappend looped [lindex $item 3]
+  }
+  return $looped
+}
+
+# A net left with nothing but a tie behind it loses the tie, and any
+# buffers or inverters that synthesis put between the tie and the port.
+# Left in place, such a buffer drives a loose net under the port's name,
+# which write_verilog prints as a second driver of the port.
+proc scan_remove_tie {net} {
+  while {$net ne "NULL"} {
+    set iterms [$net getITerms]
+    if {[llength [$net getBTerms]] > 0 || [llength $iterms] != 1} return
+    set iterm [lindex $iterms 0]
+    if {![$iterm isOutputSignal]} return
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      return
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} return
+    set upstream [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
 }

@@ -25,9 +25,10 @@ foreach inst [scan_flops SDFH*] {
   if {[lsearch -exact $pclk_flops $inst] < 0} { lappend clk_flops $inst }
 }
 
-set clk_lengths  [scan_stitch -flops $clk_flops \
+# Every scan port is on the west edge, so each chain loops back to it.
+set clk_lengths  [scan_stitch -flops $clk_flops -loop true \
                     -inputs [chain_ports scan_in 32 38] -outputs [chain_ports scan_out 32 38]]
-set pclk_lengths [scan_stitch -flops $pclk_flops \
+set pclk_lengths [scan_stitch -flops $pclk_flops -loop true \
                     -inputs [chain_ports scan_in 39 39] -outputs [chain_ports scan_out 39 39]]
 puts "chains 32 to 38: $clk_lengths"
 puts "chain 39: $pclk_lengths"

@@ -137,6 +137,17 @@ $(TILE_VIEWS)/tess_tile.lef: $(TILE_DB)/13_eco.odb $(call content,tile_views,$(T
 	export TILE_VIEW_CORNER=FF; $(TILE_OPENROAD) $(TILE_DIR)/views.tcl 2>&1 | tee $(TILE_LOGS)/14_views_ff.log; test $${PIPESTATUS[0]} -eq 0
 	export TILE_VIEW_CORNER=TT; $(TILE_OPENROAD) $(TILE_DIR)/views.tcl 2>&1 | tee $(TILE_LOGS)/14_views_tt.log; test $${PIPESTATUS[0]} -eq 0
 
+# Views of the placed tile, for the top's early checks in CI
+TILE_VIEWS_PLACED := $(TILE_WORK)/views_placed
+
+$(TILE_VIEWS_PLACED)/tess_tile.lef: $(TILE_DB)/7_place.odb $(call content,tile_views_placed,$(TILE_DIR)/views.tcl $(TILE_FUNC_SDC))
+	export TILE_VIEW_PLACED=1 TILE_VIEWS=$(TILE_VIEWS_PLACED) TILE_VIEW_CORNER=SS; $(TILE_OPENROAD) $(TILE_DIR)/views.tcl 2>&1 | tee $(TILE_LOGS)/views_placed_ss.log; test $${PIPESTATUS[0]} -eq 0
+	export TILE_VIEW_PLACED=1 TILE_VIEWS=$(TILE_VIEWS_PLACED) TILE_VIEW_CORNER=FF; $(TILE_OPENROAD) $(TILE_DIR)/views.tcl 2>&1 | tee $(TILE_LOGS)/views_placed_ff.log; test $${PIPESTATUS[0]} -eq 0
+	export TILE_VIEW_PLACED=1 TILE_VIEWS=$(TILE_VIEWS_PLACED) TILE_VIEW_CORNER=TT; $(TILE_OPENROAD) $(TILE_DIR)/views.tcl 2>&1 | tee $(TILE_LOGS)/views_placed_tt.log; test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: tile-views-placed
+tile-views-placed: $(TILE_VIEWS_PLACED)/tess_tile.lef
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------

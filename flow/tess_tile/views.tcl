@@ -1,6 +1,6 @@
 # ============================================================================
 # views.tcl
-# Abstract LEF and Liberty model of the routed tile
+# Abstract LEF and Liberty model of the routed or placed tile
 # ============================================================================
 
 # One corner a session, because with several loaded the fast model takes
@@ -19,7 +19,13 @@ switch $corner {
 foreach lib $libs {
   read_liberty $lib
 }
-read_db $::env(TILE_FINAL)/tess_tile.odb
+# The placed views let the top's early checks run without the routed tile.
+set placed [expr {[info exists ::env(TILE_VIEW_PLACED)] && $::env(TILE_VIEW_PLACED)}]
+if {$placed} {
+  read_db $::env(TILE_DB)/7_place.odb
+} else {
+  read_db $::env(TILE_FINAL)/tess_tile.odb
+}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -44,9 +50,15 @@ close $copy
 # The tree is built, so the port budgets count from the mean clock
 # arrival, as in the SDC's own reading, and wires are the extracted ones.
 source $::env(TILE_DIR)/open.tcl
-set ::clock_tree_built 1
-tile_read_sdc $model_sdc
-read_spef $::env(TILE_FINAL)/tess_tile.spef
+if {$placed} {
+  tile_read_sdc $model_sdc
+  source $::env(TILE_RC_TCL)
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  tile_read_sdc $model_sdc
+  read_spef $::env(TILE_FINAL)/tess_tile.spef
+}
 
 set name [string tolower $corner]
 write_timing_model -library_name tess_tile_$name -cell_name tess_tile $views/tess_tile_$name.lib
