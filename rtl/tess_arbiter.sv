@@ -195,19 +195,29 @@ module tess_arbiter
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Checks start at the first reset, because before it a random start is no
+  // state of the design. The flag feeds only the assertions.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane_check
-    a_one_winner: assert property (@(posedge clk) disable iff (!rst_n)
+    a_one_winner: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       ((first_win[l] | second_win[l]) & ((first_win[l] | second_win[l]) - 1'b1)) == '0);
   end
 
-  a_one_head: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_head: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     ((request_head & request_first) & ((request_head & request_first) - 1'b1)) == '0);
 
-  a_head_wins: assert property (@(posedge clk) disable iff (!rst_n)
+  a_head_wins: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     ((request_head & request_first & ~popping) & ~win_first) == '0
     && ((request_head & request_second & ~popping) & ~win_second) == '0);
 
-  a_second_needs_first: assert property (@(posedge clk) disable iff (!rst_n)
+  a_second_needs_first: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     (win_second & ~win_first) == '0);
 
 endmodule

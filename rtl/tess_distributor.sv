@@ -210,10 +210,20 @@ module tess_distributor
   end
 
   // Assertions
-  a_ready_implies_room: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start at the first reset, because before it a random start is no
+  // state of the design. The flag feeds only the assertions.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_ready_implies_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !patch_ready || !patch_full || patch_move);
 
-  a_tag_free_on_take: assert property (@(posedge clk) disable iff (!rst_n)
+  a_tag_free_on_take: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !patch_load || !tag_busy[next_tag]);
 
 endmodule

@@ -684,23 +684,33 @@ module tess_drain
   // Assertions
   // --------------------------------------------------------------------------
 
-  a_buffer_room: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start at the first reset, because before it a random start is no
+  // state of the design. The flag feeds only the assertions.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_buffer_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !meta_valid || buffer_count != 2'(BUFFER_DEPTH) || buffer_pop);
 
-  a_pending_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  a_pending_bound: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     pending <= 3'(BEATS_AHEAD));
 
-  a_unread_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  a_unread_bound: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     head_unread <= 7'd64);
 
   // A lane writes only to a ring row that the drain has read
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_ring_check
-    a_write_row_free: assert property (@(posedge clk) disable iff (!rst_n)
+    a_write_row_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !lane_write_valid[l]
       || 5'(lane_write_row[l] - slot_read[lane_write_tag[l][2:0]]) < 5'd16);
   end
 
-  a_beat_kept: assert property (@(posedge clk) disable iff (!rst_n)
+  a_beat_kept: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !rec_valid || rec_keep != '0);
 
   logic                                 stalled;
@@ -715,7 +725,7 @@ module tess_drain
     stalled_last <= rec_last;
   end
 
-  a_beat_holds: assert property (@(posedge clk) disable iff (!rst_n)
+  a_beat_holds: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !stalled
     || (rec_valid && rec_data == stalled_data && rec_keep == stalled_keep
         && rec_last == stalled_last));

@@ -513,31 +513,41 @@ module tess_slice
   // Assertions
   // --------------------------------------------------------------------------
 
-  a_pair_order: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start at the first reset, because before it a random start is no
+  // state of the design. The flag feeds only the assertions.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_pair_order: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !tile_step_valid[1] || tile_step_valid[0]);
 
-  a_pair_one_patch: assert property (@(posedge clk) disable iff (!rst_n)
+  a_pair_one_patch: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !tile_step_valid[1]
     || tile_step_data[W + STEP_TAG_LSB +: TAG_WIDTH] == tile_step_data[STEP_TAG_LSB +: TAG_WIDTH]);
 
-  a_fifo_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  a_fifo_bound: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     remaining + 4'(push_count) <= 4'(FIFO_DEPTH));
 
 
-  a_granted_present: assert property (@(posedge clk) disable iff (!rst_n)
+  a_granted_present: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     4'(late_pop) <= fifo_count);
 
-  a_head_pop_granted: assert property (@(posedge clk) disable iff (!rst_n)
+  a_head_pop_granted: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     head_popped == 2'd0 || granted == head_popped);
 
-  a_granted_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+  a_granted_in_order: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !granted[1]
     || second_index == oldest_index + 1'b1);
 
-  a_granted_lane: assert property (@(posedge clk) disable iff (!rst_n)
+  a_granted_lane: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     granted == 2'd0 || oldest_index[1:0] == grant_lane);
 
-  a_tag_queue: assert property (@(posedge clk) disable iff (!rst_n)
+  a_tag_queue: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     (tag_count != 4'd0 || !last_arrival) && (tag_count != 4'(TAG_QUEUE) || !handoff_valid));
 
   // Head-patch bound: a step that left the tile while its patch was the
@@ -576,7 +586,7 @@ module tess_slice
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_bound
-    a_head_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    a_head_bound: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !bound_valid[7][k]
       || check_delivered[bound_tag[7][k]] > bound_index[7][k]
       || check_generation[bound_tag[7][k]] != bound_generation[7][k]);
@@ -615,7 +625,7 @@ module tess_slice
 
   assign credit_margin = credited_total - credit_due[1];
 
-  a_credit_loop: assert property (@(posedge clk) disable iff (!rst_n)
+  a_credit_loop: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !credit_valid[1] || !credit_margin[15]);
 
 endmodule

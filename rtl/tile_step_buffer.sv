@@ -155,8 +155,18 @@ module tile_step_buffer
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Checks start at the first reset, because before it a random start is no
+  // state of the design. The flag feeds only the assertions.
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && checks_armed) begin
       assert (!(step_valid[1] && !step_valid[0]));
       assert (!(step_valid[1] && step_data[STEP_INDEX_LSB +: 2] == 2'd3));
       assert (4'(sent) <= credits);

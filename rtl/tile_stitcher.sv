@@ -307,8 +307,18 @@ module tile_stitcher
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Checks start at the first reset, because before it a random start is no
+  // state of the design. The flag feeds only the assertions.
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && advance) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && checks_armed && advance) begin
       assert (count <= 3'd4);
       assert (!record_final || line_count <= 3'd3);
     end

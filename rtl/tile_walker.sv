@@ -467,8 +467,18 @@ module tile_walker
                             | ((check_i < length_a)
                                & ((2 * check_i + 1) * length_b <= (2 * check_j + 1) * length_a));
 
+  // Checks start at the first reset, because before it a random start is no
+  // state of the design. The flag feeds only the assertions.
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && walking && advance && !setup_take) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && checks_armed && walking && advance && !setup_take) begin
       assert (outer_first == check_outer_first);
       if (!first_patch && check_second && check_second_outer != check_outer_first) begin
         assert (pair);
