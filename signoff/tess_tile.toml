@@ -49,6 +49,12 @@ output_pct = [0, 50]
 driver     = "BUFx2_ASAP7_75t_L"
 load_ff    = 3
 
+# Reserved bits of the patch word
+[[allow]]
+what   = "unread_input"
+names  = ["in_data[98]", "in_data[99]", "in_data[100]", "in_data[101]", "in_data[102]", "in_data[103]", "in_data[104]", "in_data[105]", "in_data[106]", "in_data[107]", "in_data[108]", "in_data[109]", "in_data[110]", "in_data[111]", "in_data[112]", "in_data[113]", "in_data[114]", "in_data[115]", "in_data[116]", "in_data[117]", "in_data[118]", "in_data[119]", "in_data[120]", "in_data[121]", "in_data[122]", "in_data[123]", "in_data[124]", "in_data[125]", "in_data[126]", "in_data[127]"]
+reason = "the patch word's reserved bits are ignored everywhere (specification, section 2)"
+
 # Scan added by the flow
 [[inserted]]
 hold   = { scan_en = 0 }
