@@ -307,12 +307,20 @@ module tile_stitcher
   // Assertions
   // --------------------------------------------------------------------------
 
-  // Checks start at the first reset, because before it a random start is no
-  // state of the design. The flag feeds only the assertions.
-  bit checks_armed = 1'b0;
+  // Checks start once the reset has been low for four edges. A random start
+  // can hold the reset copies low for three edges at most, and by the fourth
+  // the tiles behind them have been reset too. The flags feed only the
+  // assertions.
+  bit [2:0] reset_edges  = 3'd0;
+  bit       checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (!reset) begin
+      reset_edges <= 3'd0;
+    end else if (reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd4) begin
       checks_armed <= 1'b1;
     end
   end
