@@ -51,7 +51,8 @@
       "+test=reset_traffic",
       "+test=apb_resets",
       "+test=registers",
-      "+test=single"
+      "+test=single",
+      "+test=deep_rings"
     ]
   },
   "spec": "doc/spec.rst",

@@ -186,6 +186,23 @@ def reset_traffic():
     return [random_patch(rng, 6 * ONE_FACTOR) for _ in range(64)]
 
 
+def deep_patch(rng):
+    domain = rng.randint(QUAD, TRIANGLE)
+    spacing = rng.randint(INTEGER, FRACTIONAL_EVEN)
+    edges = [rng.randint(ONE_FACTOR, 24 * ONE_FACTOR) for _ in range(4 if domain == QUAD else 3)]
+    inners = [rng.randint(16 * ONE_FACTOR + 1, 24 * ONE_FACTOR) for _ in range(2 if domain == QUAD else 1)]
+    return make_patch(edges, inners, domain, spacing)
+
+
+def deep_rings():
+    # The culled patch takes tag 0, so patch 16 reuses its tag after the
+    # testbench lets the unit go idle.
+    rng = random.Random(5505)
+    patches = [make_patch([0x1800, 0, 0x1800, 0x1800], [0x1800, 0x1800], QUAD, INTEGER)]
+    patches += [deep_patch(rng) for _ in range(39)]
+    return patches
+
+
 SINGLE = [
     # edges                          inners            domain    spacing
     ([0x0100] * 4,                   [0x0100] * 2,     QUAD,     INTEGER),
@@ -210,6 +227,7 @@ CASES = [
     ("triangles_unused", triangles_unused),
     ("reset_traffic", reset_traffic),
     ("single", single),
+    ("deep_rings", deep_rings),
 ]
 
 # ----------------------------------------------------------------------------

@@ -138,6 +138,18 @@ module tess_tb;
     apb_reset_n    <= apb_held_first;
   end
 
+  // No completion while the APB internal reset is asserted. Its first edge
+  // is exempt, because a completion seen there was registered before the
+  // reset reached the slave.
+  bit   apb_armed;
+  logic apb_reset_before;
+
+  always @(posedge pclk) begin
+    if (apb_armed && apb_reset_n === 1'b0 && apb_reset_before === 1'b0 && apb_ready !== 1'b0)
+      fail($sformatf("APB reset: apb_ready %b while the APB internal reset is asserted", apb_ready));
+    apb_reset_before = apb_reset_n;
+  end
+
   // ==========================================================================
   // Patch driver
   // ==========================================================================
@@ -482,6 +494,7 @@ module tess_tb;
     apb_after_reset(ADDR_ID, read_data);
     if (read_data !== ID_VALUE)
       fail($sformatf("APB reset: ID reads %08h after reset", read_data));
+    apb_armed = 1'b1;
   endtask
 
   // Pin low between edges, until the internal reset has risen
@@ -552,6 +565,45 @@ module tess_tb;
     apb_write_ok(ADDR_SCRATCH, ~new_value);
     repeat (60) @(posedge clk);
     apb_expect(ADDR_SCRATCH, ~new_value, "SCRATCH after a cut access");
+  endtask
+
+  // A write offered while presetn is held low must never complete nor land
+  task automatic access_in_apb_reset(input logic [31:0] old_value, input logic [31:0] new_value);
+    logic [31:0] read_data;
+    int          completions;
+
+    apb_write_ok(ADDR_SCRATCH, old_value);
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (2) @(negedge pclk);
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    apb_write = 1'b1;
+    apb_addr = ADDR_SCRATCH;
+    apb_wdata = new_value;
+    apb_strb = 4'hF;
+    @(negedge pclk);
+    apb_enable = 1'b1;
+    completions = 0;
+    repeat (30) begin
+      @(posedge pclk);
+      if (apb_ready !== 1'b0)
+        completions++;
+    end
+    @(negedge pclk);
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    apb_strb = 4'h0;
+    if (completions != 0)
+      fail($sformatf("APB reset: access with presetn low saw apb_ready in %0d cycles", completions));
+
+    // Pin rises between pclk edges
+    #1.3 presetn = 1'b1;
+    apb_after_reset(ADDR_SCRATCH, read_data);
+    if (read_data !== old_value)
+      fail($sformatf("APB reset: SCRATCH reads %08h after a write offered in presetn, expected %08h",
+                     read_data, old_value));
   endtask
 
   // ==========================================================================
@@ -651,6 +703,22 @@ module tess_tb;
     check_status_idle("after a single patch:");
   endtask
 
+  // Every tile walks rings 8 and above. The unit goes idle with the head on
+  // the tag of the culled first patch, which patch 16 then reuses.
+  task automatic test_deep_rings();
+    if (num_patches < 32 || record_count[0] != 0)
+      fail("bench: deep_rings needs a culled first patch and at least 32 patches");
+    ready_mode = READY_HIGH;
+    feed(0, 16, 1'b0);
+    wait_drained(total_records() + 8000, "deep_rings");
+    check_status_idle("with the head on a reused culled tag:");
+    ready_mode = READY_RANDOM;
+    feed(16, num_patches, 1'b0);
+    wait_drained(total_records() + 8000, "deep_rings");
+    check_counters("after deep_rings:");
+    check_status_idle("after deep_rings:");
+  endtask
+
   // rst_n alone with a patch and a beat pending
   task automatic test_reset_traffic();
     logic [31:0] read_data;
@@ -740,6 +808,7 @@ module tess_tb;
     reset_in_access(1'b0, 1'b0, pclk_period_ns, 32'h0000_00A2, 32'h0000_00B2);
     reset_in_access(1'b0, 1'b0, 2.0 * pclk_period_ns, 32'h0000_00A3, 32'h0000_00B3);
     reset_in_access(1'b0, 1'b1, pclk_period_ns, 32'h0000_00A4, 32'h0000_00B4);
+    access_in_apb_reset(32'h0000_00A5, 32'h0000_00B5);
     apb_expect(ADDR_ID, ID_VALUE, "ID after presetn");
     apb_expect(ADDR_CONTROL, 32'h1, "CONTROL after presetn");
     wait_drained(200 * num_patches + 4000, "apb_resets");
@@ -913,6 +982,7 @@ module tess_tb;
     ready_hold = 0;
     behind_stalls = 0;
     behind_sequence = -1;
+    apb_armed = 1'b0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "quad4_stream";
@@ -953,6 +1023,7 @@ module tess_tb;
         "apb_resets":         test_apb_resets();
         "registers":          test_registers();
         "single":             test_single();
+        "deep_rings":         test_deep_rings();
         default:              fail($sformatf("bench: no test named %s", test_name));
       endcase
     end
