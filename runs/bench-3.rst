@@ -1,6 +1,6 @@
-==========================================
+=============================
 bench-3: queue slots as rings
-==========================================
+=============================
 
 1. Run
 ======
@@ -47,3 +47,15 @@ The change was reviewed before its RTL was written (findings D1 and D2).
 The RTL keeps the write counts per tag, takes the drain's read row from the
 slot's count of rows read, and asserts that a lane never writes a ring row
 that the drain has not read (``a_write_row_free``).
+
+4. Mutants
+==========
+
+Sign-off's mutation check on the same RTL caught 24 of 30 mutants of the
+general draw, two short of the bar. The bench then gained the
+``deep_rings`` run, in which every tile walks rings 8 and above and the unit
+idles on a reused culled tag, and a check that ``apb_ready`` stays low
+through the APB domain's internal reset. The check then caught 26 of 30 and
+18 of 20 control mutants (commit ``16b818f``). Two survivors change only
+timing that the ports do not fix (the round-robin tie-break and a pacing
+count), and three were judged unobservable from the specification.

@@ -1,6 +1,6 @@
-==========================================
+=======================================
 model-rounding-1: rounding of positions
-==========================================
+=======================================
 
 1. Run
 ======

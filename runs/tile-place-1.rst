@@ -1,6 +1,6 @@
-==========================================
+==================================
 tile-place-1: first tile placement
-==========================================
+==================================
 
 1. Run
 ======

@@ -1,6 +1,6 @@
-==========================================
+================================
 top-place-1: first top placement
-==========================================
+================================
 
 1. Run
 ======

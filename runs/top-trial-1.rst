@@ -1,6 +1,6 @@
-==========================================
+========================================
 top-trial-1: first timing of the top RTL
-==========================================
+========================================
 
 1. Run
 ======
