@@ -844,6 +844,11 @@ port to every register of the unit across the hierarchy. The tile's own tree
 is planned at about 250 ps from its clock pin. The top balances its own
 registers and the queue macros to the tile registers.
 
+The tile's tree is built from ``BUFx12f`` LVT buffers. Its mean arrival at
+the registers is 205.5 ps at SS, 151.6 ps at TT and 121.5 ps at FF, with
+30.5 ps of skew at SS (run ``tile-route-1``). The top's tree, and the
+measurement across the hierarchy, are not built yet.
+
 11. Size
 ========
 
