@@ -862,11 +862,14 @@ includes its taps.
    Level                             Estimate     Synthesized    Placed
    ================================= ============ ============== ===================
    Tile                              26,000       22,862         21,926 (tile-place-1)
-   Top, own cells                    19,000       58,084         (top-place-3)
+   Top, own cells                    19,000       58,084         59,337 (top-place-3)
    Unit, eight tiles and the top     227,000      240,980        --
    ================================= ============ ============== ===================
 
-The top is three times its estimate. Its eight slice FIFOs alone hold
+The top's placed count leaves out its 11,438 taps and end caps, which the
+short row segments between tiles and banks need. SLVT cells are 8.7% of the
+tile's placed instances and 5.1% of the top's, against a limit of 25%. The
+top is three times its estimate. Its eight slice FIFOs alone hold
 8 x 10 x 125 = 10,000 flops, and the four lanes only about 760, so three
 lanes would not bring the top near the estimate and would miss the
 throughput target (section 5). ``NUM_LANES`` stays at 4. The tile is below

@@ -1,6 +1,6 @@
 # ============================================================================
 # cell_count.tcl
-# Instance counts by kind and threshold voltage
+# Instance counts by kind and threshold voltage, macros aside
 # ============================================================================
 
 # The specification's SLVT limit, in percent of the instances. Taps and end
@@ -12,6 +12,9 @@ set block [ord::get_db_block]
 
 set counts [dict create total 0 physical 0 flops 0 buffers 0 L 0 R 0 SL 0]
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
   set master [[$inst getMaster] getName]
   if {[string match TAPCELL* $master] || [string match FILL* $master] || [string match DECAP* $master]} {
     dict incr counts physical
