@@ -793,14 +793,24 @@ record port's 523 pins at a 0.096 um pitch, in the order lane 1, lane 3,
 ``rec_ready``, ``rec_valid`` and ``rec_last``, lane 2, lane 0, each lane
 group being ``rec_data[128l+127:128l]`` with its two keep bits.
 
-The slices were planned in the notches, but no placer here honours the
-tile's OVERLAP obstructions. Global placement counts the whole box as fixed
-(``GPL-0017``), and detailed placement that puts cells in the notch fails
-its own check (``DPL-0033``), as does sign-off's placement check, which
-reports the overlaps. The notches are therefore left empty and serve only
-for routing to the tile pins, and the slices, arbiters and pocket muxes sit
-in the spine and the gaps between facing tiles. This costs about 16,000 um2
-of notch area and stays listed as open.
+Each slice is placed in the notch of its own tile. OpenROAD's placers and
+``tapcell`` read a block as its whole box, so the top's flow cuts its rows
+around each tile's L rather than its box, which leaves rows in the notch,
+and reads the tile as a cover cell while cells are placed, legalized,
+checked and filled. The L has no rows, so no cell lands on it. Each notch
+is an exclusive region whose group holds its slice: the cells that flat
+synthesis names after the slice, the cells that drive a net of the
+slice's name, and the cells whose named neighbours all belong to that
+slice. Buffers that repair or the clock tree put inside a notch join its
+group before they are legalized. Taps and rails reach the notch rows like
+any others, and the grid keeps M1 to M6 off the L.
+
+The plan gives the top only M7 over a tile. The grid keeps to it, but the
+tile's abstract obstructs only the tile's own shapes on M1 to M6, so top
+signal routes may still use the free tracks over a tile. An abstract that
+obstructed the whole L on M1 to M6, less a 0.5 um band along the pin
+edges, left the global route with 45,115 overflows in the gcell columns
+beside the pin edges (``top-route-6``), and the item stays open.
 
 Every top route east and west crosses the upright cuts through the spine
 and the pockets on M2, M4 and M6. In the first global route of the top
@@ -820,10 +830,13 @@ pins, and 1.7% in the top, from the bumps to the tile pins.
 
 Each rail has its own bump array at a 50 um pitch over the unit, with VSS
 offset from VDD by 25 um in x and y. Each bump is given to sign-off as
-source points on the M9 straps under a 16 um square pad. VDD bumps start at
-(25, 25) um and VSS bumps at (50, 50) um, which gives 35 bumps for each rail
-on this die and 630 source points, three on each of the three M9 straps
-under every pad. The grid layers of the top are listed below.
+source points on the M9 straps under a 16 um square pad. The arrays are
+centred on the die, so that the outermost pads of both rails stand equally
+far from its edges. The first VDD bump is at (12.19, 14.32) um and the first
+VSS bump 25 um further in x and y, which gives 48 VDD bumps (8 x 6) with
+432 source points and 35 VSS bumps (7 x 5) with 315, three on each of the
+three M9 straps under every pad. With the array started at (25, 25) um,
+the nearest VDD column lay 45 um from the banks. The grid layers of the top are listed below.
 
 .. table:: Top power grid
 
@@ -832,6 +845,7 @@ under every pad. The grid layers of the top are listed below.
    ========== ============================== ==========================================
    M1, M2     0.018 um followpins, 0.54 um   logic regions
    M5         0.12 um at 5.4 um, from 0.9 um logic regions
+   M5         0.12 um at 1.056 um            over each bank, onto its M4 rails
    M6         0.288 um at 5.4 um             logic regions
    M7         0.544 um at 5.4 um             whole die, onto the tiles' M6 pins
    M8, M9     1.6 um at 4.8 um (67% metal)   whole die

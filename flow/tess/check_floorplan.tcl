@@ -4,6 +4,7 @@
 # ============================================================================
 
 read_db $::env(TOP_CHECK_DB)
+source $::env(TOP_DIR)/load.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set failures 0
@@ -165,8 +166,28 @@ verdict bank_orientation $facing [expr {$facing ? "all R0 or MX, east of x [form
 # Keep-outs and utilization
 # ----------------------------------------------------------------------------
 
+# A cell may stand in a tile's notch, but not on its L, nor within the
+# keep-out of a bank.
+set keep_outs {}
+foreach inst $banks {
+  lassign [box_of $inst] x0 y0 x1 y1
+  lappend keep_outs [$inst getName] [list [expr {$x0 - $bank_keepout}] [expr {$y0 - $bank_keepout}] \
+                                          [expr {$x1 + $bank_keepout}] [expr {$y1 + $bank_keepout}]]
+}
+foreach {name box} [tile_l_boxes] {
+  lappend keep_outs "$name (L)" [lmap value $box {um $value}]
+}
+set notches {}
+foreach {name box} [tile_notches] {
+  regsub {u_tile$} [string map {\\ {}} $name] u_slice prefix
+  dict set notches $prefix [lmap value $box {um $value}]
+}
+
 set intruders {}
 set cell_area 0.0
+set slice_cells 0
+set slice_outside {}
+set notch_cells 0
 foreach inst $cells {
   if {![$inst isPlaced]} {
     lappend intruders "[$inst getName] unplaced"
@@ -174,16 +195,33 @@ foreach inst $cells {
   }
   set cell_area [expr {$cell_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
   lassign [box_of $inst] cx0 cy0 cx1 cy1
-  foreach block_inst [concat $tiles $banks] {
-    lassign [box_of $block_inst] x0 y0 x1 y1
-    set halo [expr {[lsearch -exact $banks $block_inst] >= 0 ? $bank_keepout : 0.0}]
-    if {$cx0 < $x1 + $halo && $cx1 > $x0 - $halo && $cy0 < $y1 + $halo && $cy1 > $y0 - $halo} {
-      lappend intruders "[$inst getName] in [$block_inst getName]"
+  foreach {name box} $keep_outs {
+    lassign $box x0 y0 x1 y1
+    if {$cx0 < $x1 && $cx1 > $x0 && $cy0 < $y1 && $cy1 > $y0} {
+      lappend intruders "[$inst getName] in $name"
+    }
+  }
+  # Slice cells stand in their own tile's notch.
+  set plain [string map {\\ {}} [$inst getName]]
+  set home ""
+  dict for {prefix box} $notches {
+    lassign $box x0 y0 x1 y1
+    set cx [expr {($cx0 + $cx1) / 2}]
+    set cy [expr {($cy0 + $cy1) / 2}]
+    set inside [expr {$cx >= $x0 && $cx <= $x1 && $cy >= $y0 && $cy <= $y1}]
+    if {$inside} { incr notch_cells }
+    if {[string first "$prefix." $plain] == 0} {
+      incr slice_cells
+      if {!$inside} { lappend slice_outside $plain }
     }
   }
 }
 verdict keepouts [expr {[llength $intruders] == 0}] \
-  [expr {[llength $intruders] ? "[llength $intruders]: [lrange $intruders 0 4]" : "no cell in a tile or within $bank_keepout um of a bank"}]
+  [expr {[llength $intruders] ? "[llength $intruders]: [lrange $intruders 0 4]" : "no cell on a tile's L or within $bank_keepout um of a bank"}]
+verdict slice_notches [expr {[dict size $notches] == 8 && $slice_cells > 0 && [llength $slice_outside] == 0}] \
+  [format "%d of %d slice cells in their own tile's notch; %d cells in the eight notches%s" \
+     [expr {$slice_cells - [llength $slice_outside]}] $slice_cells $notch_cells \
+     [expr {[llength $slice_outside] ? "; outside: [lrange $slice_outside 0 4]" : ""}]]
 
 set row_area 0.0
 foreach row [$block getRows] {
@@ -325,28 +363,43 @@ proc clock_root {inst} {
 }
 
 # Walks one chain from its input port through SI and QN, across clock and
-# repair buffers, to its output port. Returns the flops in order.
+# repair buffers, to its output port. Returns the flops in order. A QN net
+# can feed both the logic and the next SI through separate buffer trees,
+# so every buffer branch is searched, and the link must reach exactly one
+# SI or the output port.
+proc next_link {net output} {
+  set found {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    if {[dict exists $seen $current]} continue
+    dict set seen $current 1
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getName] eq $output} { lappend found port }
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[$iterm isInputSignal] && [[$inst getMaster] getName] ne "tess_tile" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set branch [[$inst findITerm Y] getNet]
+        if {$branch ne "NULL"} { lappend queue $branch }
+      }
+    }
+  }
+  return $found
+}
+
 proc walk_chain {block input output} {
   set flops {}
   set net [[$block findBTerm $input] getNet]
   for {set steps 0} {$net ne "NULL" && $steps < 100000} {incr steps} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $output} { return $flops }
-    }
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin  [[$iterm getMTerm] getName]
-      if {$pin eq "SI"} {
-        lappend flops $inst
-        set next [[$inst findITerm QN] getNet]
-        break
-      }
-      if {[$iterm isInputSignal] && [[$inst getMaster] getName] ne "tess_tile" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        set next [[$inst findITerm Y] getNet]
-      }
-    }
-    set net $next
+    set found [next_link $net $output]
+    if {[llength $found] != 1} { return {} }
+    if {$found eq "port"} { return $flops }
+    lappend flops $found
+    set net [[$found findITerm QN] getNet]
   }
   return {}
 }

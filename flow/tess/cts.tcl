@@ -36,12 +36,52 @@ foreach inst [$block getInsts] {
 # Tree
 # ----------------------------------------------------------------------------
 
+proc center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Clock pins of the registers and gates, with their nets before the tree
+set sinks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] && ![string match ICG* [$master getName]]} continue
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  lappend sinks $iterm [[$iterm getNet] getName]
+}
+
 clock_tree_synthesis \
   -root_buf               BUFx12f_ASAP7_75t_L \
   -buf_list               BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable \
   -balance_levels \
   -repair_clock_nets
+
+# The builder left one clock gate in tile 0's notch with its clock pin
+# open (its macro tree of 92 gates, with or without the tiles as
+# blockages). A pin left so joins the leaf net of the nearest sink that
+# had the same net before the tree; the trim below balances it.
+set open_sinks 0
+foreach {iterm name} $sinks {
+  if {[$iterm getNet] ne "NULL"} continue
+  lassign [center [[$iterm getInst] getBBox]] x y
+  set nearest NULL
+  set best 1e30
+  foreach {other other_name} $sinks {
+    if {$other_name ne $name || [$other getNet] eq "NULL"} continue
+    lassign [center [[$other getInst] getBBox]] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $other
+    }
+  }
+  if {$nearest eq "NULL"} { error "[[$iterm getInst] getName]/CLK is open after the tree, with no sink of $name to join" }
+  $iterm connect [$nearest getNet]
+  puts [format "tree: %s/CLK was left open, joined to %s, %.1f um away" [[$iterm getInst] getName] [[$nearest getNet] getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+  incr open_sinks
+}
+if {$open_sinks > 4} { error "the tree builder left $open_sinks clock pins open" }
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -54,10 +94,6 @@ estimate_parasitics -placement
 # own mean insertion delay from its Liberty view for a tile. Each pin joins
 # the tree net whose driver comes nearest that target once the wire to the
 # pin is counted.
-proc center {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 proc tile_insertion_ps {lib} {
   set file [open $lib]
   set text [read $file]

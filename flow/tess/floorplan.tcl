@@ -174,11 +174,64 @@ for {set b 0} {$b < 8} {incr b} {
 # Rows and keep-outs
 # ----------------------------------------------------------------------------
 
-# Rows stop 1 um short of every block. The tiles' notches lose their rows
-# too, because the placer and the legalizer see a block as its bounding box
-# (the OVERLAP obstructions are read, but not honoured). Short rows stay,
-# since the kit's end cap is a tap, so the gaps between tiles take cells.
-cut_rows -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width 2.0
+# Rows stop 1 um short of every bank and of every tile's L. The stock
+# cut_rows reads a tile as its whole box and would leave the notches without
+# rows; here the notch of each tile keeps its rows, which take the tile's
+# slice. Short rows stay, since the kit's end cap is a tap, so the gaps
+# between tiles take cells too.
+proc cut_rows_around {block site keep_outs halo min_width} {
+  set dbu    [$block getDbUnitsPerMicron]
+  set halo   [expr {round($halo * $dbu)}]
+  set min    [expr {round($min_width * $dbu)}]
+  set step   [$site getWidth]
+  set made   0
+  set index  0
+  set whole  {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend whole [list [$row getOrient] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbRow_destroy $row
+  }
+  foreach row $whole {
+    lassign $row orient rx0 ry0 rx1 ry1
+    set taken  {}
+    foreach keep_out $keep_outs {
+      lassign $keep_out kx0 ky0 kx1 ky1
+      if {$ky0 - $halo >= $ry1 || $ky1 + $halo <= $ry0} continue
+      lappend taken [list [expr {$kx0 - $halo}] [expr {$kx1 + $halo}]]
+    }
+    set free {}
+    set start $rx0
+    foreach span [lsort -integer -index 0 $taken] {
+      lassign $span t0 t1
+      if {$t0 > $start} { lappend free [list $start [expr {min($t0, $rx1)}]] }
+      set start [expr {max($start, $t1)}]
+    }
+    if {$start < $rx1} { lappend free [list $start $rx1] }
+    foreach span $free {
+      lassign $span f0 f1
+      # Whole sites from the core's origin
+      set f0 [expr {$rx0 + (($f0 - $rx0 + $step - 1) / $step) * $step}]
+      set sites [expr {($f1 - $f0) / $step}]
+      if {$sites * $step < $min} continue
+      odb::dbRow_create $block ROW_$index $site $f0 $ry0 $orient HORIZONTAL $sites $step
+      incr index
+      incr made
+    }
+  }
+  return $made
+}
+
+set keep_outs {}
+foreach name $banks {
+  set box [[$block findInst $name] getBBox]
+  lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach {name box} [tile_l_boxes] {
+  lappend keep_outs $box
+}
+set rows [cut_rows_around $block $site $keep_outs 1.0 2.0]
+puts "rows: $rows segments, 1 um short of the banks and the tiles' L"
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -30,9 +30,17 @@ puts "grid: $bottom_rows row segments removed at the core's south edge"
 # ----------------------------------------------------------------------------
 
 # The kit's tap doubles as the end cap. Rows are already cut, so the halo
-# here changes nothing.
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-        -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width 2.0
+# here changes nothing for the banks. tapcell would cut the rows again
+# around each tile's whole box, notch included, so it reads the tiles as
+# cover cells.
+set rows_before [llength [$block getRows]]
+tiles_as_cover {
+  tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+          -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width 2.0
+}
+if {[llength [$block getRows]] != $rows_before} {
+  error "tapcell changed the rows: $rows_before before, [llength [$block getRows]] after"
+}
 
 # ----------------------------------------------------------------------------
 # Supplies
@@ -96,11 +104,31 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells tess_tile -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
-# The banks' supply pins are M4 rails, crossed by the core's M5 straps.
+# The banks' supply pins are M4 rails across the bank. The core's M5
+# straps at 5.4 um met banks 0 to 3 with one strap a net, so each bank gets
+# its own M5 pairs at 1.056 um, eight a net, tied to the core's M6 straps.
+# The pitch is 22 M5 tracks, and the straps are snapped to the tracks, which
+# keeps their edges on the deck's 24 nm grid wherever a bank is placed.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.056 -offset 0.3 -snap_to_grid
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 
+# The plan has only M7 over a tile. pdngen reads the tile's own shapes,
+# not its L, as the obstruction, so without help it runs core straps on
+# M5 and M6 over the L wherever the tile leaves room. Obstructions on M1 to
+# M6 over each leg of the L keep it off while the grid is built; the
+# notch between the legs is core and gets rails and straps.
+set held {}
+foreach {name box} [tile_l_boxes] {
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    lappend held [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] {*}$box]
+  }
+}
 pdngen
+foreach obstruction $held {
+  odb::dbObstruction_destroy $obstruction
+}
 
 require_supplies
 save_stage 4_grid

@@ -197,3 +197,177 @@ proc clock_arrivals {} {
   }
   return $text
 }
+
+# ----------------------------------------------------------------------------
+# The tile's L
+# ----------------------------------------------------------------------------
+
+# The tile's abstract marks its L with OVERLAP obstructions. The L's
+# rectangles of every placed tile, in database units of the die:
+# {instance {xMin yMin xMax yMax} ...}, one entry a rectangle.
+proc tile_l_boxes {} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster tess_tile]
+  if {$master eq "NULL"} { error "no tess_tile master is loaded" }
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set legs {}
+  foreach obstruction [$master getObstructions] {
+    if {[[$obstruction getTechLayer] getType] ne "OVERLAP"} continue
+    lappend legs [list [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+  }
+  if {![llength $legs]} { error "tess_tile has no OVERLAP obstruction" }
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} continue
+    set box    [$inst getBBox]
+    set x0     [$box xMin]
+    set y0     [$box yMin]
+    set orient [$inst getOrient]
+    if {[lsearch -exact {R0 MX MY R180} $orient] < 0} {
+      error "[$inst getName] has orientation $orient, which the L's geometry does not cover"
+    }
+    foreach leg $legs {
+      lassign $leg lx0 ly0 lx1 ly1
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $lx1}] [expr {$width - $lx0}]] lx0 lx1
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $ly1}] [expr {$height - $ly0}]] ly0 ly1
+      }
+      lappend boxes [$inst getName] [list [expr {$x0 + $lx0}] [expr {$y0 + $ly0}] [expr {$x0 + $lx1}] [expr {$y0 + $ly1}]]
+    }
+  }
+  return $boxes
+}
+
+# The notch of every placed tile, in database units: the corner of its box
+# that no leg of its L covers, out to the nearest legs. {instance {xMin
+# yMin xMax yMax} ...}
+proc tile_notches {} {
+  set legs [dict create]
+  foreach {name box} [tile_l_boxes] { dict lappend legs $name $box }
+  set block [ord::get_db_block]
+  set notches {}
+  dict for {name boxes} $legs {
+    set bbox [[$block findInst $name] getBBox]
+    set x0 [$bbox xMin]; set y0 [$bbox yMin]; set x1 [$bbox xMax]; set y1 [$bbox yMax]
+    set found 0
+    foreach {cx cy} [list $x0 $y0 $x1 $y0 $x0 $y1 $x1 $y1] {
+      # A point just inside the corner
+      set px [expr {$cx == $x0 ? $cx + 1 : $cx - 1}]
+      set py [expr {$cy == $y0 ? $cy + 1 : $cy - 1}]
+      set covered 0
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$px > $bx0 && $px < $bx1 && $py > $by0 && $py < $by1} { set covered 1 }
+      }
+      if {$covered} continue
+      set nx0 $x0; set ny0 $y0; set nx1 $x1; set ny1 $y1
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        # Legs across the corner's row bound the notch in x, legs across
+        # its column bound it in y.
+        if {$py > $by0 && $py < $by1} {
+          if {$cx == $x0} { set nx1 [expr {min($nx1, $bx0)}] } else { set nx0 [expr {max($nx0, $bx1)}] }
+        }
+        if {$px > $bx0 && $px < $bx1} {
+          if {$cy == $y0} { set ny1 [expr {min($ny1, $by0)}] } else { set ny0 [expr {max($ny0, $by1)}] }
+        }
+      }
+      lappend notches $name [list $nx0 $ny0 $nx1 $ny1]
+      incr found
+    }
+    if {$found != 1} { error "$name: $found free corners of its box, where the L has one" }
+  }
+  return $notches
+}
+
+# The placer and the legaliser read a block as its whole box. While cells
+# are placed, legalised, checked or filled, the tile is read as a cover
+# cell, which they ignore; the L itself has no rows, so no cell lands on
+# it, and the notch's rows take cells. The tile is a block again after.
+proc tiles_as_cover {script} {
+  set master [[ord::get_db] findMaster tess_tile]
+  if {$master eq "NULL"} { error "no tess_tile master is loaded" }
+  $master setType COVER
+  set code [catch {uplevel 1 $script} result options]
+  $master setType BLOCK
+  return -options $options $result
+}
+
+# Each notch is an exclusive region for its slice (global_place.tcl).
+# Buffers that repair or the clock tree put down inside a notch join its
+# group before they are legalised, instead of being pushed out of it.
+proc notch_join {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    if {![string match notch_* [$region getName]]} continue
+    set groups [$region getGroups]
+    if {[llength $groups] != 1} { error "region [$region getName] has [llength $groups] groups" }
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+    }
+  }
+  if {![llength $boxes]} return
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach notch $boxes {
+      lassign $notch x0 y0 x1 y1 group
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  if {$joined} { puts "notch_join: $joined cells inside a notch joined its fence" }
+}
+
+# check_placement failed every cell that the legaliser had put in the top
+# row of a southern notch (DPL-0008), although each lay inside its fence:
+# the check reads the fences from the lowest row, 0.27 um up since
+# grid.tcl removed the die's edge row. A one-site row at the die's origin,
+# there only while the check runs, mends it.
+proc with_origin_row {script} {
+  set block  [ord::get_db_block]
+  set rows   [$block getRows]
+  set site   [[lindex $rows 0] getSite]
+  set origin 0
+  foreach row $rows {
+    if {[$row getOrigin] eq {0 0}} { set origin 1 }
+  }
+  set row NULL
+  if {!$origin} {
+    set row [odb::dbRow_create $block ROW_ORIGIN $site 0 0 R0 HORIZONTAL 1 [$site getWidth]]
+  }
+  set code [catch {uplevel 1 $script} result options]
+  if {$row ne "NULL"} { odb::dbRow_destroy $row }
+  return -options $options $result
+}
+
+# Every placement command of every stage runs so. The tree and repair put
+# buffers on a tile's L, and beside a notch its fence bars the near side:
+# the legaliser's default window (500 sites, 100 rows) missed two clock
+# buffers so, and it is widened to 80 um wherever no window is given.
+foreach command {global_placement detailed_placement check_placement filler_placement optimize_mirroring} {
+  if {[info commands ::block_$command] eq ""} {
+    rename ::$command ::block_$command
+    set body "tiles_as_cover { ::block_$command {*}\$args }"
+    switch $command {
+      detailed_placement {
+        set body "notch_join\nif {\[lsearch -exact \$args -max_displacement\] < 0} { lappend args -max_displacement {80 80} }\n$body"
+      }
+      check_placement {
+        set body "with_origin_row { $body }"
+      }
+    }
+    proc ::$command {args} $body
+  }
+}
