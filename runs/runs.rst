@@ -38,4 +38,6 @@ run did not reach that figure.
    ``top-route-4``      ``44ae75c`` top   global route         -181.0 ps -4.0 ns  -76.2 ps (FF)  0        --     77,770 um2, 75% of core
    ``top-route-3``      ``856792d`` top   GR, overflow         -106.4 ps -2.9 ns  --             3        --     --
    ``top-route-5``      ``b34cdb9`` top   GDS, sign-off FAIL   -75.2 ps  -3.0 ns  -41.9 ps (FF)  0        561    77,509 um2, 74% of core
+   ``top-route-6``      ``6180363`` tile  GDS, SIGNOFF PASS    +25.6 ps  0        +9.2 ps (FF)   0        0      3,467 um2
+   ``top-route-6``      ``6180363`` top   tree; GR overflow    -167.6 ps -6.3 ns  -37.7 ps (FF)  28,771   --     20.5% of 51,507 um2 rows
    ==================== =========== ===== ==================== ========= ======== ============== ======== ====== =======================
