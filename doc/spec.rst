@@ -793,17 +793,18 @@ record port's 523 pins at a 0.096 um pitch, in the order lane 1, lane 3,
 ``rec_ready``, ``rec_valid`` and ``rec_last``, lane 2, lane 0, each lane
 group being ``rec_data[128l+127:128l]`` with its two keep bits.
 
-Each slice is placed in the notch of its own tile. OpenROAD's placers and
-``tapcell`` read a block as its whole box, so the top's flow cuts its rows
-around each tile's L rather than its box, which leaves rows in the notch,
-and reads the tile as a cover cell while cells are placed, legalized,
-checked and filled. The L has no rows, so no cell lands on it. Each notch
-is an exclusive region whose group holds its slice: the cells that flat
-synthesis names after the slice, the cells that drive a net of the
-slice's name, and the cells whose named neighbours all belong to that
-slice. Buffers that repair or the clock tree put inside a notch join its
-group before they are legalized. Taps and rails reach the notch rows like
-any others, and the grid keeps M1 to M6 off the L.
+The slices are planned in the notches of their own tiles. OpenROAD's
+placers and ``tapcell`` read a block as its whole box, so the top's flow
+cuts its rows around each tile's L rather than its box, which leaves rows
+in the notch, and reads the tile as a cover cell while cells are placed,
+legalized, checked and filled. The L has no rows, so no cell lands on it.
+Taps and rails reach the notch rows like any others, and the grid keeps
+M1 to M6 off the L. The placer is free to use the notches, and in
+``top-route-6`` 4,659 of the 10,864 named slice cells, and 17,363 cells in
+all, lie in the notches. Fencing each slice into its notch placed all of
+them there, but its global route overflowed by 28,771 in the notches and
+the gaps between them, so the slices are not fenced and the item stays
+open.
 
 The plan gives the top only M7 over a tile. The grid keeps to it, but the
 tile's abstract obstructs only the tile's own shapes on M1 to M6, so top

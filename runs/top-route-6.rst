@@ -42,9 +42,8 @@ stacks:
    shapes over L legs by layer: via6_7_544_288_4_7_78_78 3160 M9 248 M8 552 M7 218 ...
    shapes in notches by layer: M1 1592 M2 1592 M5 102 M6 160 VIA23_1_3_36_36 10149 ...
 
-Each notch is an exclusive region whose group holds its slice. Four
-attempts led there, each on the full top to global placement or global
-route:
+Four ways of placing the slices were tried, each on the full top to
+global placement or global route:
 
 .. table:: Placement of the slices
 
@@ -57,11 +56,10 @@ route:
    fences, neighbours joined repeatedly  2,000 more cells in tile 0's fence than in any other; the placer
                                          counted 1,133 um2 of each 1,989 um2 notch as fixed and stopped at
                                          143% (``GPL-0301``)
-   no fences                             4,659 of the 10,864 named slice cells in their own notch, slices
-                                         0 and 4 in the middle of the spine; overflow 45,115 (with the
-                                         L obstructed, see below)
    fences, neighbours joined once        10,864 of 10,864 named slice cells, 3,200 cells a slice, in their
-                                         own notch (this run)
+                                         own notch; overflow 28,771 in the notches and gaps (section 5)
+   no fences (the flow now)              4,659 of the 10,864 named slice cells in their own notch, slices
+                                         0 and 4 in the middle of the spine; global route clean
    ===================================== ================================================================
 
 The 1,133 um2 were not in the notch. The placer counts the barred share
@@ -85,15 +83,9 @@ as the distributor's ``handoff_data`` run between a northern and a
 southern tile (``handoff_data[82]`` alone in 95 gcells at x = 39.9 um).
 The abstract is as before, and the item stays open.
 
-.. image:: ../doc/images/tess_placed.png
-   :width: 480
-   :alt: Placed top, run top-route-6
-
-The placed top: the slices, coloured by tile, each in its own notch. The
-placer leaves a diamond in the middle of each notch nearly empty.
-
-The floorplan check passes on the placed top, with the new item for the
-slices:
+On the fenced placement the floorplan check passes, with the new item
+for the slices, and the placer leaves a diamond in the middle of each
+notch nearly empty:
 
 .. code-block:: text
 
@@ -101,6 +93,19 @@ slices:
    PASS  slice_notches          10864 of 10864 slice cells in their own tile's notch; 28825 cells in the eight notches
    PASS  utilization            20.5% of 51507 um2 of rows (cells 10576 um2, at most 60%)
    PASS  scan_chains            chains 32 to 39: 2062 2063 2062 2063 2062 2063 2063 87; tiles on 0 to 31; 12 plain flops kept
+
+.. image:: ../doc/images/tess_placed.png
+   :width: 480
+   :alt: Placed top without fences, run top-route-6
+
+The placed top of the flow as it now stands, without fences: slices 2, 3,
+5, 6 and 7 lie in or beside their notches, slices 0 and 4 in the middle of
+the spine. Its floorplan check fails on the slices alone:
+
+.. code-block:: text
+
+   FAIL  slice_notches          4659 of 10864 slice cells in their own tile's notch; 17363 cells in the eight notches; ...
+   PASS  utilization            20.1% of 51507 um2 of rows (cells 10372 um2, at most 60%)
 
 Its scan walk first reported chain 34 open on this placement, because it
 followed only one buffer branch of a link whose QN net feeds both the
@@ -196,13 +201,36 @@ compares the placements and abstracts that were tried.
 into its notch, each slice sits in a cul-de-sac whose only exits are the
 spine and the gap beside it, and the placer leaves the middle of each
 notch nearly empty, so its cells and the tile's 400 pins crowd the notch's
-edges. The fenced top therefore does not route yet, and the flow stops at
-its second global route.
+edges. The fences were therefore taken out of the flow again.
+
+Without fences (the flow of commit ``c1f3198``, run from a copy whose
+only other differences were comments and two helpers that do nothing
+without fences), in a build of its own at twelve threads (four for the
+global route), the first route's extra iterations cleared its 1,510
+overflows, and the route after repair has none either. The stage took 18
+minutes. The spine's worst cut is at x = 124.8 um, beside the west
+pocket, with 2,071 nets on 53.3% of its horizontal tracks. Timing after
+repair, on global-route wires:
+
+.. code-block:: text
+
+   Total          9376231       1630610           17.39%             0 /  0 /  0
+   slow  setup WNS  -200.8 ps  TNS     -983.8 ps  hold WNS   -47.7 ps  TNS    -7542.1 ps
+   fast  setup WNS   -49.4 ps  TNS      -49.4 ps  hold WNS   -44.4 ps  TNS   -17394.6 ps
+
+The worst setup endpoint is the output port ``scan_out[30]`` (-200.8 ps),
+then ``scan_out[14]`` and ``[13]`` (-80.4 and -75.1 ps); the worst
+register endpoints are slice 4's ``entry_open`` bits (-41.8 ps) and the
+distributor's word-gate enable (-33.3 ps). A detailed route of this
+database was started at six threads; its first pass had 7,042 markers at
+30% after about 13 minutes.
 
 6. Not run
 ==========
 
-Detailed route, fill, the ECO stage, hand-off views, sign-off of the top,
-flat timing and the own checks on a routed top were not run in this run.
-The floorplan check, the scan walk on its bad copy and the early IR ran on
-the fenced placed top. CI passed 16 of 16 at commit ``6180363``.
+Fill, the ECO stage, hand-off views, sign-off of the top, flat timing and
+the own checks on a routed top were not run in this run, and the detailed
+route had not ended when this record was written. The floorplan check,
+the scan walk on its bad copy and the early IR ran on the fenced placed
+top, and the floorplan check also on the placed top without fences. CI
+passed 16 of 16 at commits ``6180363`` and ``5c3540a``.
