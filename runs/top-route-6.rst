@@ -223,14 +223,14 @@ then ``scan_out[14]`` and ``[13]`` (-80.4 and -75.1 ps); the worst
 register endpoints are slice 4's ``entry_open`` bits (-41.8 ps) and the
 distributor's word-gate enable (-33.3 ps). A detailed route of this
 database was started at six threads; its first pass had 7,042 markers at
-30% after about 13 minutes.
+30% after about 20 minutes, and it was stopped there to land this run.
 
 6. Not run
 ==========
 
 Fill, the ECO stage, hand-off views, sign-off of the top, flat timing and
 the own checks on a routed top were not run in this run, and the detailed
-route had not ended when this record was written. The floorplan check,
+route was stopped in its first pass. The floorplan check,
 the scan walk on its bad copy and the early IR ran on the fenced placed
 top, and the floorplan check also on the placed top without fences. CI
 passed 16 of 16 at commits ``6180363`` and ``5c3540a``.
