@@ -57,9 +57,9 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets
 
-# The builder left one clock gate in tile 0's notch with its clock pin
-# open (its macro tree of 92 gates, with or without the tiles as
-# blockages). A pin left so joins the leaf net of the nearest sink that
+# The builder left one clock gate with its clock pin open in two runs of
+# top-route-6, in tile 0's notch and then in tile 2's (its macro tree of
+# 92 gates, with or without the tiles as blockages). A pin left so joins the leaf net of the nearest sink that
 # had the same net before the tree; the trim below balances it.
 set open_sinks 0
 foreach {iterm name} $sinks {

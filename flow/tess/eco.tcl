@@ -117,7 +117,11 @@ if {$repair} {
   }
   puts "ECO: [dict size $touched] nets to route again"
 
-  global_route -end_incremental -verbose \
+  # In top-route-5 the incremental route of 8,908 nets ran on one thread
+  # for 2 hours 15 minutes in its overflow iterations without ending. Its
+  # iterations are capped at ten, and overflow that they leave goes to the
+  # detailed route, which reports what it cannot mend.
+  global_route -end_incremental -verbose -allow_congestion -congestion_iterations 10 \
     -congestion_report_file $::env(TOP_REPORTS)/congestion_eco.rpt
   # The pass cap and the leave to carry markers on are those of the
   # detailed route (detail_route.tcl): on a route that already holds
