@@ -56,16 +56,11 @@ report_corners $::env(TOP_REPORTS)/grt_before_repair.rpt "Global route, before r
 top_repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100 -max_passes 200
 
-# Hold repaired after the tree to 15 ps on placement wires read -44.4 ps
-# at FF (TNS -17.4 ns) on global-route wires in top-route-6, and the ECO
-# of top-route-5 had 3,056 hold buffers to route incrementally. They are
-# placed here, so that the second, whole route takes them. The repair
-# keeps setup where it stands. Before top-route-5 a hold repair here ran
-# over 35 minutes without ending on the slower machine of those runs, so
-# the stage's log times it.
-set hold_started [clock seconds]
-repair_timing -hold -hold_margin 10
-puts "hold repair: [expr {[clock seconds] - $hold_started}] s"
+# Hold is repaired after the tree and again by the ECO on extracted
+# wires. A hold repair here, on global-route wires, ran over 35 minutes
+# without ending before top-route-5, and again over 25 minutes in
+# top-route-7 (3,537 endpoints, worst -50.4 ps at SS, on the scan inputs
+# of slice 4's queue entries), when it was stopped.
 top_legalize
 check_placement -verbose
 global_route -verbose \
