@@ -41,4 +41,6 @@ run did not reach that figure.
    ``top-route-6``      ``6180363`` tile  GDS, SIGNOFF PASS    +25.6 ps  0        +9.2 ps (FF)   0        0      3,467 um2
    ``top-route-6``      ``6180363`` top   tree; GR overflow    -167.6 ps -6.3 ns  -37.7 ps (FF)  28,771   --     20.5% of 51,507 um2 rows
    ``top-route-6``      ``c1f3198`` top   global route         -200.8 ps -1.0 ns  -44.4 ps (FF)  0        --     20.1% of 51,507 um2 rows
+   ``top-route-7``      ``85ecb13`` tile  GDS, SIGNOFF PASS    +25.6 ps  0        +9.2 ps (FF)   0        0      3,467 um2
+   ``top-route-7``      ``cca19ab`` top   detailed route       -200.8 ps -1.0 ns  -44.4 ps (FF)  0        --     20.1% of 51,507 um2 rows
    ==================== =========== ===== ==================== ========= ======== ============== ======== ====== =======================

@@ -1,0 +1,141 @@
+=========================================================
+top-route-7: both levels from an empty build folder
+=========================================================
+
+1. Run
+======
+
+The machine was replaced again before this run, and its build folder was
+empty. Both levels were rebuilt by ``make`` in a clean checkout: the tile
+to its hand-off views at eight threads (``make tile-views``, commit
+``85ecb13``, whose tile inputs are those of every later commit of this
+run), and the top from synthesis (four threads) and then from its
+floorplan at twelve threads (``make top-final THREADS=12
+TOP_DRT_END_ITER=1 TOP_DRT_ALLOW_MARKERS=1``, flow of commit ``a932bee``,
+then ``cca19ab`` from the global route on). The router counts its passes
+from 0, so the cap of 1 gives two passes.
+
+.. table:: Stage times on this machine (2.0 GHz Xeon, 15 cores)
+
+   ================================ ============ ===================================
+   Stage                            Time         Threads
+   ================================ ============ ===================================
+   tile, RTL to hand-off views      67 min       8
+   top synthesis                    about 20 min Yosys, beside the tile's flow
+   top floorplan to detailed place  19 min       12 (global placement 943 s)
+   top clock tree and repair        27 min       12 (tree 518 s)
+   top global route and repair      24 min       12
+   ================================ ============ ===================================
+
+The tile's whole sign-off run (``signoff run signoff/tess_tile.toml -j
+3``) gives SIGNOFF PASS again, with the figures of ``top-route-1``:
+
+.. code-block:: text
+
+   SIGNOFF PASS tess_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   setup +25.6 ps (func, SS), hold +9.2 ps (func and shift, FF), 11.2 mW, IR 0.24% (1.68 mV)
+
+The tile's own checks ran on the same build: the four-state simulation
+(8 passed), the scan shift of the routed tile (4 passed) and its floorplan
+check (all passed).
+
+2. Placement and tree
+=====================
+
+The top's placement is that of ``top-route-6`` without fences, figure for
+figure: its floorplan check fails on the slices alone.
+
+.. code-block:: text
+
+   FAIL  slice_notches          4659 of 10864 slice cells in their own tile's notch; 17363 cells in the eight notches; ...
+   PASS  utilization            20.1% of 51507 um2 of rows (cells 10372 um2, at most 60%)
+   PASS  scan_chains            chains 32 to 39: 2062 2063 2062 2063 2062 2063 2063 87; tiles on 0 to 31; 12 plain flops kept
+
+The tree stage's hold repair found 11,383 endpoints, placed 11,771 hold
+buffers and stopped with hold at -49.5 ps (``RSZ-0064``), the worst on the
+scan inputs of slice 4's queue entries. Its repair leaves these timing
+figures on placement wires:
+
+.. code-block:: text
+
+   slow  setup WNS  -113.4 ps  TNS     -487.0 ps  hold WNS   -47.6 ps  TNS    -6590.9 ps
+   fast  setup WNS    75.2 ps  TNS        0.0 ps  hold WNS   -44.0 ps  TNS   -15462.8 ps
+
+The worst hold path runs from ``g_tile[4].u_slice.entry_head[7]``, clocked
+366.4 ps after the ``clk`` port at SS, to the scan input of
+``g_fifo_row[4].even_entry[107]``, clocked 493.2 ps after it behind its
+row's clock gate: the scan chain, stitched by location, links a free
+register to a gated one 127 ps later. Hold on such links is the shift
+mode's.
+
+3. Global route
+===============
+
+The global route is that of ``top-route-6``, figure for figure: the first
+route cleared its overflow in 15 extra iterations, and the route after
+repair has none. Worst spine cut, at x = 124.8 um: 2,071 nets on 53.3% of
+the horizontal tracks of M2, M4 and M6.
+
+.. code-block:: text
+
+   Total          9376231       1630610           17.39%             0 /  0 /  0
+   slow  setup WNS  -200.8 ps  TNS     -983.8 ps  hold WNS   -47.7 ps  TNS    -7542.1 ps
+   fast  setup WNS   -49.4 ps  TNS      -49.4 ps  hold WNS   -44.4 ps  TNS   -17394.6 ps
+
+A hold repair to 10 ps was added to the stage before its second route
+(commit ``a932bee``), so that the second, whole route would take the hold
+buffers and the ECO's incremental route would have few. It found 3,537
+endpoints (-50.4 ps at SS) and ran 25 minutes without printing a pass, so
+it was stopped and taken out again (commit ``cca19ab``); the stage was
+run again from the tree's database.
+
+The hold misses on the global-routed database, each endpoint once
+(``report_checks -path_delay min -format end`` with the flow's SDC, in
+which ``scan_en`` is free, in a scratch session outside the flow):
+
+.. table:: Hold misses at global route by pin and block
+
+   ================================== ============ ============ ===============
+   Endpoints                          FF, count    FF, worst    SS, count
+   ================================== ============ ============ ===============
+   scan inputs in the slices          1,213        -43.5 ps     491 (-47.7 ps)
+   ``patch_word`` data, distributor   128          -22.7 ps     75 (-15.0 ps)
+   scan inputs in the lanes           92           -44.4 ps     62 (-31.5 ps)
+   other scan inputs (drain, APB,     174          -34.9 ps     22
+   arbiter, distributor)
+   data pins in the slices            5            -3.8 ps      0
+   all                                1,612                     650
+   ================================== ============ ============ ===============
+
+Of the 1,612 endpoints at FF, 1,479 are scan inputs, which only shift
+mode uses, and 133 are data pins, 128 of them the distributor's
+``patch_word`` bits.
+
+4. Detailed route
+=================
+
+The detailed route started from the global-routed database at twelve
+threads with ``TOP_DRT_END_ITER=1``. Its first pass took 77 minutes, with
+a peak of 33.2 GB, and left 29,270 markers (``top-route-5``: 29,990):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 29270.
+   [INFO DRT-0267] cpu time = 14:29:01, elapsed time = 01:17:25, memory = 29507.54 (MB), peak = 33193.11 (MB)
+
+Its second pass ran far slower than in ``top-route-5`` (27 minutes there):
+30% after 24 minutes, with 22,497 markers counted so far.
+
+5. Not run or not finished when this record was written
+=======================================================
+
+* The detailed route's second pass, fill, final extraction and GDS of the
+  top; then, as planned, ``signoff run`` on a copy of the routed top
+  before its ECO stage and the ECO stage itself, both started by a script
+  once the GDS is written.
+* The top's hand-off views, its sign-off run, flat timing and the own
+  checks on a routed top of this run.
+* ``make signoff`` in one run from a clean checkout.
+
+CI (``bash .ci/run`` in a fresh clone, empty HOME, two threads) passed
+16 of 16 at commit ``cca19ab``.
