@@ -123,16 +123,32 @@ a peak of 33.2 GB, and left 29,270 markers (``top-route-5``: 29,990):
    [INFO DRT-0199]   Number of violations = 29270.
    [INFO DRT-0267] cpu time = 14:29:01, elapsed time = 01:17:25, memory = 29507.54 (MB), peak = 33193.11 (MB)
 
-Its second pass ran far slower than in ``top-route-5`` (27 minutes there):
-30% after 24 minutes, with 22,497 markers counted so far.
+Its second pass took 93 minutes (``top-route-5``: 27) and left 5,069
+markers (``top-route-5``: 4,994), 336 of them shorts; the stage took
+10,778 s in all:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 5069.
+   [INFO DRT-0267] cpu time = 17:39:51, elapsed time = 01:33:26, memory = 30537.45 (MB), peak = 34983.69 (MB)
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     M7
+   CutSpcTbl            0      0      0      0    139      0     49      0      2      0      0
+   EOL                  0    363      0     58      0     83      0      4      0      3      0
+   Metal Spacing       27    124      0    647      0    166      0     18      0      8      2
+   Recheck              8    430      0    274      0     24      0      0      0      0      0
+   Short                0    175      4     42      0    110      0      4      0      0      1
+   eolKeepOut           0   1698      0    207      0    363      0     24      0     12      0
+
+Timing on global-route parasitics after the route is that of the global
+route (the stage does not extract).
 
 5. Not run or not finished when this record was written
 =======================================================
 
-* The detailed route's second pass, fill, final extraction and GDS of the
-  top; then, as planned, ``signoff run`` on a copy of the routed top
-  before its ECO stage and the ECO stage itself, both started by a script
-  once the GDS is written.
+* Fill, final extraction and GDS of the top were running when this
+  record was written; then, as planned, ``signoff run`` on a copy of the
+  routed top before its ECO stage and the ECO stage itself, both started
+  by a script once the GDS is written.
 * The top's hand-off views, its sign-off run, flat timing and the own
   checks on a routed top of this run.
 * ``make signoff`` in one run from a clean checkout.
