@@ -140,15 +140,38 @@ markers (``top-route-5``: 4,994), 336 of them shorts; the stage took
    eolKeepOut           0   1698      0    207      0    363      0     24      0     12      0
 
 Timing on global-route parasitics after the route is that of the global
-route (the stage does not extract).
+route (the stage does not extract). The markers gather where they did in
+``top-route-5``, in the middle of the spine: 1,731 of the 5,069 lie in six
+20 um squares at x 200 to 240 um, y 100 to 160 um, and 824 touch the
+supply nets (``scripts/route_markers.py --bin 20``):
+
+.. code-block:: text
+
+      468  x   220.0  y   120.0
+      378  x   200.0  y   120.0
+      231  x   200.0  y   140.0
+      223  x   220.0  y   100.0
+      219  x   200.0  y   100.0
+      212  x   220.0  y   140.0
+      598  net:VSS
+      226  net:VDD
+
+Fill (88 s) and the final stage (125 s, with extraction) followed. On the
+final stage's own extracted parasitics:
+
+.. code-block:: text
+
+   slow  setup WNS  -131.5 ps  TNS     -682.3 ps  hold WNS   -54.2 ps  TNS    -9915.4 ps
+   fast  setup WNS    21.4 ps  TNS        0.0 ps  hold WNS   -53.7 ps  TNS   -17176.7 ps
+   Design area 77627 um^2 74% utilization.
 
 5. Not run or not finished when this record was written
 =======================================================
 
-* Fill, final extraction and GDS of the top were running when this
-  record was written; then, as planned, ``signoff run`` on a copy of the
-  routed top before its ECO stage and the ECO stage itself, both started
-  by a script once the GDS is written.
+* ``signoff run`` on a copy of the routed top before its ECO stage (``-D
+  final=build/tess/final_pre_eco``, thirteen cores) and the ECO stage
+  itself (two threads), both started by a script once the GDS was
+  written, were running when this record was written.
 * The top's hand-off views, its sign-off run, flat timing and the own
   checks on a routed top of this run.
 * ``make signoff`` in one run from a clean checkout.
