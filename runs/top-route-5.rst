@@ -22,7 +22,7 @@ The ECO stage started on the routed database at the same time (section 6).
 2. Detailed route
 =================
 
-.. image:: ../doc/images/tess_routed.png
+.. image:: ../doc/images/tess_routed_top_route_5.png
    :width: 480
    :alt: Routed top, run top-route-5
 

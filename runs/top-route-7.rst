@@ -156,6 +156,15 @@ supply nets (``scripts/route_markers.py --bin 20``):
       598  net:VSS
       226  net:VDD
 
+.. image:: ../doc/images/tess_routed.png
+   :width: 480
+   :alt: Routed top before its ECO, run top-route-7
+
+The routed top before its ECO, M1 to M7 drawn from its GDS
+(``scripts/gds_picture.py``, as in ``make pictures``): the eight tiles,
+the slices' cells in and beside the notches, the spine and the queue banks
+at the east edge.
+
 Fill (88 s) and the final stage (125 s, with extraction) followed. On the
 final stage's own extracted parasitics:
 
