@@ -161,9 +161,8 @@ supply nets (``scripts/route_markers.py --bin 20``):
    :alt: Routed top before its ECO, run top-route-7
 
 The routed top before its ECO, M1 to M7 drawn from its GDS
-(``scripts/gds_picture.py``, as in ``make pictures``): the eight tiles,
-the slices' cells in and beside the notches, the spine and the queue banks
-at the east edge.
+(``scripts/gds_picture.py``, as in ``make pictures``). Where every layer
+is dense, as in the spine, the drawn layers blend to the pale ground.
 
 Fill (88 s) and the final stage (125 s, with extraction) followed. On the
 final stage's own extracted parasitics:
