@@ -173,7 +173,33 @@ final stage's own extracted parasitics:
    fast  setup WNS    21.4 ps  TNS        0.0 ps  hold WNS   -53.7 ps  TNS   -17176.7 ps
    Design area 77627 um^2 74% utilization.
 
-5. Not run or not finished when this record was written
+5. ECO stage
+============
+
+The ECO stage started on the routed database at two threads, beside the
+sign-off run. On the final stage's parasitics it found setup at -131.5 ps,
+hold at -54.2 ps and 16 slew and capacitance misses (with ``scan_en``
+free), and repaired them: 35 buffers on 33 nets for slew, 19 cells resized
+and 2 cloned for setup, which stayed negative (``RSZ-0062``), and 3,811
+hold buffers, after which the resizer read hold at +4.0 ps with no
+negative endpoint:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 2291 endpoints with hold violations.
+       0 |       0 |       0 |            0 |    +0.0% | -54.188 | -17176.748 | g_tile[4].u_slice.g_fifo_row[4].even_entry[107]$_DFF_P_/SI
+   final |       0 |    3811 |            0 |    +0.4% |   4.001 |   0.000 | g_tile[5].u_slice.g_fifo_row[1].even_entry[24]$_DFF_P_/SI
+
+The resizer worked on the extracted parasitics, with wire-load estimates
+for the nets it changed (``EST-0027``). It then took up the wires of
+10,502 nets, and its incremental global route, with its overflow
+iterations now capped at ten (commit ``a932bee``), rerouted 8,834 nets
+with no overflow within 14 minutes of the stage's start. In
+``top-route-5`` the same route ran 2 hours 15 minutes without ending. Its
+detailed route then started at two threads and could not end within the
+session.
+
+6. Not run or not finished when this record was written
 =======================================================
 
 * ``signoff run`` on a copy of the routed top before its ECO stage (``-D
