@@ -196,8 +196,9 @@ for the nets it changed (``EST-0027``). It then took up the wires of
 iterations now capped at ten (commit ``a932bee``), rerouted 8,834 nets
 with no overflow within 14 minutes of the stage's start. In
 ``top-route-5`` the same route ran 2 hours 15 minutes without ending. Its
-detailed route then started at two threads and could not end within the
-session.
+detailed route then started at two threads; as it could not end within
+the session, it was stopped in its first pass to give the sign-off run the
+cores.
 
 6. Not run or not finished when this record was written
 =======================================================
