@@ -200,7 +200,28 @@ detailed route then started at two threads; as it could not end within
 the session, it was stopped in its first pass to give the sign-off run the
 cores.
 
-6. Not run or not finished when this record was written
+6. Own checks on the routed top
+===============================
+
+On the routed top before its ECO (``build/tess/final_pre_eco``), the scan
+shift simulation passes through all 40 chains (``40 passed, 0 failed``).
+The floorplan check first stopped in its ``routing_layers`` item, which
+had never read a routed database: it asked a wire for a shape list that
+OpenROAD's Tcl interface does not give (``Invalid method``). It now
+decodes each wire (commit of this record's section) and reads:
+
+.. code-block:: text
+
+   FAIL  slice_notches          4698 of 10864 slice cells in their own tile's notch; 22625 cells in the eight notches; ...
+   PASS  utilization            23.6% of 51507 um2 of rows (cells 12141 um2, at most 60%)
+   PASS  routing_layers         signal nets above M7: 0; supply straps up to M9 (M9 wanted)
+   PASS  bump_sources           747 points on M9 straps of their nets
+
+On a copy of the same database with one M8 segment added to ``scan_en``
+(a scratch script outside the repository), the item fails as it should:
+``FAIL  routing_layers         signal nets above M7: 1``.
+
+7. Not run or not finished when this record was written
 =======================================================
 
 * ``signoff run`` on a copy of the routed top before its ECO stage (``-D

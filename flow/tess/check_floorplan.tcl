@@ -276,6 +276,7 @@ verdict pin_sides [expr {[llength $misplaced] == 0}] \
 # Signal wires stop at M7. M8 and M9 carry VDD and VSS alone.
 set high {}
 set supply_top 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   set special [expr {[$net getSigType] in {POWER GROUND}}]
   if {$special} {
@@ -291,9 +292,13 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_signal_layer} { lappend high [$net getName] ; break }
+  # dbWire has no shape list in Tcl, so the wire is decoded; a via's layer
+  # is the routing layer it ends on. (The first routed top, top-route-7,
+  # stopped this check on the missing method.)
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal_layer} { lappend high [$net getName] ; break }
   }
 }
 verdict routing_layers [expr {[llength $high] == 0 && $supply_top == 9}] \
