@@ -205,10 +205,11 @@ cores.
 
 On the routed top before its ECO (``build/tess/final_pre_eco``), the scan
 shift simulation passes through all 40 chains (``40 passed, 0 failed``).
-The floorplan check first stopped in its ``routing_layers`` item, which
-had never read a routed database: it asked a wire for a shape list that
-OpenROAD's Tcl interface does not give (``Invalid method``). It now
-decodes each wire (commit of this record's section) and reads:
+The floorplan check first stopped in its ``routing_layers`` item: it
+asked a wire for a shape list that this machine's OpenROAD does not give
+in Tcl (``Invalid method``), although the same item passed on
+``top-route-5``'s routed top. It now decodes each wire (commit
+``83933e1``) and reads:
 
 .. code-block:: text
 

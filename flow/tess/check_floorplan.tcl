@@ -292,9 +292,10 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  # dbWire has no shape list in Tcl, so the wire is decoded; a via's layer
-  # is the routing layer it ends on. (The first routed top, top-route-7,
-  # stopped this check on the missing method.)
+  # The OpenROAD of top-route-7 gives dbWire no shape list in Tcl
+  # (Invalid method, on a routed top whose check had passed in
+  # top-route-5), so the wire is decoded; a via's layer is the routing
+  # layer it ends on.
   $decoder begin $wire
   while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     set layer [$decoder getLayer]
