@@ -222,16 +222,64 @@ On a copy of the same database with one M8 segment added to ``scan_en``
 (a scratch script outside the repository), the item fails as it should:
 ``FAIL  routing_layers         signal nets above M7: 1``.
 
-7. Not run or not finished when this record was written
+7. Sign-off before the ECO
+==========================
+
+``signoff run signoff/tess.toml -D final=build/tess/final_pre_eco --out
+build/signoff/tess_pre_eco -j 13`` started at 02:07 on a copy of the
+routed top's final folder. The checks that had ended when this record was
+written, about an hour in (each miss is shown against its ``signoff/pending``
+row, which sign-off prints as ``open``):
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 77 s
+   PASS  design       14 of 14 items passed, 92 s
+   PASS  structure    7 of 7 items passed, 127 s
+   PASS  bench        16 of 16 items passed, 129 s
+   PASS  equiv        6 of 6 items passed, 202 s
+   PASS  coverage     3 of 3 items passed, 210 s
+   PASS  rtl          6 of 6 items passed, 361 s
+   PASS  gatesim      24 of 24 items passed, 500 s
+   PASS  mutants      2 of 2 items passed, 850 s
+   PASS  crossings    9 of 9 items passed, 1278 s
+   PASS  power        4 of 4 items passed, 2665 s
+   PASS  grid         7 of 7 items passed, 2845 s
+           fail slew/func/SS: 16 pins over; worst place7431/A 0.4748 ns (at most 0.32), place11224/A 0.4007 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 3207 s
+           fail setup/func/SS: -0.041724 ns (at least 0), patch_valid to clone_1_u_distributor.u_word_gate.u_icg/ENA; 32 of 30581 endpoints miss
+           fail output_setup/func/SS: -0.13311 ns (at least 0), g_tile[7].u_tile/scan_out[2] to scan_out[30]; 5 of 493 endpoints miss
+           fail hold/func/FF: -0.05372 ns (at least 0), g_tile[2].u_slice.g_fifo_row[1].even_entry[1]$_DFF_P_/QN to
+                g_tile[2].u_slice.even_select[3]$_SDFF_PN0_/SI; 1634 of 30528 endpoints miss, by 17.21 ns in all
+           fail setup/shift/SS: -4.8209 ns (at least 0), scan_en to u_apb_slave.held_wdata[20]$_DFF_P_/SE; 88 of 45207 endpoints miss
+           fail hold/shift/SS: -0.054188 ns (at least 0), g_tile[4].u_slice.entry_head[7]$_SDFF_PN0_/QN to
+                g_tile[4].u_slice.g_fifo_row[4].even_entry[107]$_DFF_P_/SI; 714 of 45066 endpoints miss
+   PASS  corners      11 of 11 items passed, 3211 s
+
+The electrical and slack groups print their item lines (``fail``) before
+their group's verdict line, which had not come; the hold misses are those
+that the ECO stage mends (section 5) on scan links, and the shift-mode
+setup miss runs from ``scan_en`` to the ``SE`` pins of the APB slave's
+held registers, 88 endpoints. The power check passes with each tile
+counted at the 11.2 mW of its own run.
+
+8. Not run or not finished when this record was written
 =======================================================
 
-* ``signoff run`` on a copy of the routed top before its ECO stage (``-D
-  final=build/tess/final_pre_eco``, thirteen cores) and the ECO stage
-  itself (two threads), both started by a script once the GDS was
-  written, were running when this record was written.
-* The top's hand-off views, its sign-off run, flat timing and the own
-  checks on a routed top of this run.
-* ``make signoff`` in one run from a clean checkout.
+* The rest of the sign-off run on the routed top before its ECO (lvs,
+  drc, routing, clocks, ir and the levels, placement and layout checks),
+  and so its verdict; it was still running when the session's time ran
+  out.
+* The ECO stage's detailed route (section 5), and so the top's hand-off
+  views and a sign-off run after the ECO.
+* Flat timing across the hierarchy on this run's netlists and parasitics
+  was started on sign-off's top netlist and parasitics above and had not
+  reported when this record was written.
+* ``make signoff`` in one run from a clean checkout: this run built its
+  stages with separate ``make`` targets from an empty build folder, and
+  the top's route alone (three hours) leaves no room in one session for
+  the ECO route, views and both sign-off runs after it.
 
 CI (``bash .ci/run`` in a fresh clone, empty HOME, two threads) passed
-16 of 16 at commit ``cca19ab``.
+16 of 16 at commit ``cca19ab``; the later commits change documents, the
+top's floorplan check (not run by CI) and ``signoff/pending``.
