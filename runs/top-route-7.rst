@@ -263,6 +263,24 @@ setup miss runs from ``scan_en`` to the ``SE`` pins of the APB slave's
 held registers, 88 endpoints. The power check passes with each tile
 counted at the 11.2 mW of its own run.
 
+Flat timing across the hierarchy (``make flat-timing`` with
+``FLAT_TOP_NETLIST`` and ``FLAT_TOP_PARASITICS`` pointed at this sign-off
+run's top netlist and parasitics, and the tile's from its own sign-off
+run) misses the skew limit:
+
+.. code-block:: text
+
+   Flat timing, sign-off netlists and parasitics (ns; limits: insertion 0.595, skew 0.100)
+   Run           Setup WNS    Setup TNS   Hold WNS     Hold TNS  Insertion     Skew Parasitics Result
+   func_FF          0.0198       0.0000    -0.0537     -16.7056     0.2815   0.0772 spef       FAIL (exit 1)
+   func_SS         -0.1341      -1.1597    -0.0542      -9.9154     0.4545   0.1623 spef       FAIL (exit 1)
+   shift_FF        -4.5566    -399.7138    -0.0537     -16.7056     0.2815   0.0772 spef       FAIL (exit 1)
+   shift_SS        -4.8326    -423.1755    -0.0542      -9.9154     0.4545   0.1623 spef       FAIL (exit 1)
+
+Insertion from the ``clk`` port is 454.5 ps at SS (limit 595 ps); skew
+across every register of both levels is 162.3 ps at SS (limit 100 ps;
+``top-route-5``: 127.8 ps), and 77.2 ps at FF.
+
 8. Not run or not finished when this record was written
 =======================================================
 
@@ -272,9 +290,6 @@ counted at the 11.2 mW of its own run.
   out.
 * The ECO stage's detailed route (section 5), and so the top's hand-off
   views and a sign-off run after the ECO.
-* Flat timing across the hierarchy on this run's netlists and parasitics
-  was started on sign-off's top netlist and parasitics above and had not
-  reported when this record was written.
 * ``make signoff`` in one run from a clean checkout: this run built its
   stages with separate ``make`` targets from an empty build folder, and
   the top's route alone (three hours) leaves no room in one session for
