@@ -260,7 +260,23 @@ The electrical and slack groups print their item lines (``fail``) before
 their group's verdict line, which had not come; the hold misses are those
 that the ECO stage mends (section 5) on scan links, and the shift-mode
 setup miss runs from ``scan_en`` to the ``SE`` pins of the APB slave's
-held registers, 88 endpoints. The power check passes with each tile
+held registers, 88 endpoints. Its report (``timing/shift/SS/setup.rpt``)
+names the cause, which lies in the shift-mode SDC and not in the layout:
+``scan_en`` has a 5,000 ps input delay against ``clk``, and the
+one-period bound on every ``clk`` to ``pclk`` path (``set_max_delay 909
+-ignore_clock_latency``, meant for the APB acknowledge side) takes it in,
+so the 909 ps bound is measured from the port's external delay:
+
+.. code-block:: text
+
+                              5.0000    5.4190 v input external delay
+     1    2.3387    0.0158    0.0038    5.4229 v scan_en (in)
+                    0.0525    0.0123    5.6772 v u_apb_slave.held_wdata[20]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)
+                              0.9090    0.9090   max_delay
+                                       -4.8209   slack (VIOLATED)
+
+The SDC is unchanged in this run; the fix, a bound on ``scan_en`` of its
+own, needs a sign-off run to judge it. The power check passes with each tile
 counted at the 11.2 mW of its own run.
 
 Flat timing across the hierarchy (``make flat-timing`` with
