@@ -256,6 +256,24 @@ row, which sign-off prints as ``open``):
                 g_tile[4].u_slice.g_fifo_row[4].even_entry[107]$_DFF_P_/SI; 714 of 45066 endpoints miss
    PASS  corners      11 of 11 items passed, 3211 s
 
+Later lines, before the session ended:
+
+.. code-block:: text
+
+           fail drop/VSS: 1.76 % (at most 1.7), 12.3 mV at g_bank[7].u_bank.u_macro (370.192, 52.92)
+   FAIL  placement    3 of 4 items passed, 4586 s
+           fail legal: check_placement: padding (8): g_tile[0].u_tile, g_tile[1].u_tile and 6 more
+   FAIL  macros       10 of 11 items passed, 4593 s
+           fail overlap: 425611 overlaps: g_tile[0].u_tile and place14866 at (46.872, 218.7), ...
+
+The IR check's VDD drop, read from its ``ir/VDD.voltage.csv``, is 1.10%
+(7.7 mV), within the limit; VSS misses by 0.06 points at bank 7 (the own
+early IR on the placed top read 1.01% and 1.54%). The placement and macros
+checks read each tile as its whole box, not its L, and so count the notch
+cells that the plan puts there as overlaps; both stand in
+``signoff/pending`` as ``tool:`` rows, with the top's floorplan check
+(``keepouts``: no cell on a tile's L) standing in.
+
 The electrical and slack groups print their item lines (``fail``) before
 their group's verdict line, which had not come; the hold misses are those
 that the ECO stage mends (section 5) on scan links, and the shift-mode
@@ -301,7 +319,7 @@ across every register of both levels is 162.3 ps at SS (limit 100 ps;
 =======================================================
 
 * The rest of the sign-off run on the routed top before its ECO (lvs,
-  drc, routing, clocks, ir and the levels, placement and layout checks),
+  drc, routing, clocks, the ir group's verdict line, levels and layout),
   and so its verdict; it was still running when the session's time ran
   out.
 * The ECO stage's detailed route (section 5), and so the top's hand-off
