@@ -265,6 +265,9 @@ Later lines, before the session ended:
            fail legal: check_placement: padding (8): g_tile[0].u_tile, g_tile[1].u_tile and 6 more
    FAIL  macros       10 of 11 items passed, 4593 s
            fail overlap: 425611 overlaps: g_tile[0].u_tile and place14866 at (46.872, 218.7), ...
+   PASS  exceptions   3 of 3 items passed, 5209 s
+   PASS  constrained  19 of 19 items passed, 5210 s
+   PASS  sdc          21 of 21 items passed, 5217 s
 
 The IR check's VDD drop, read from its ``ir/VDD.voltage.csv``, is 1.10%
 (7.7 mV), within the limit; VSS misses by 0.06 points at bank 7 (the own
