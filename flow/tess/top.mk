@@ -164,7 +164,7 @@ $(TOP_DB)/12_final.odb: $(TOP_DB)/11_fill.odb $(TOP_CORNERS) $(TILE_FINAL)/tess_
 # The ECO rewrites the final database, DEF, netlist and GDS in place,
 # whether or not it finds anything to repair.
 $(TOP_DB)/13_eco.odb: $(TOP_DB)/12_final.odb $(TOP_CORNERS) $(call content,top_eco,$(TOP_DIR)/eco.tcl $(TOP_DIR)/repair.tcl)
-	$(call top_stage,eco,13_eco)
+	export TOP_ECO_LOG=$(TOP_LOGS)/13_eco.log; $(call top_stage,eco,13_eco)
 	$(call top_stream,13_stream.log)
 
 # ----------------------------------------------------------------------------
