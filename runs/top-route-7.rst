@@ -200,6 +200,29 @@ detailed route then started at two threads; as it could not end within
 the session, it was stopped in its first pass to give the sign-off run the
 cores.
 
+In the next session the stage ran again from the same routed database at
+twelve threads (``make top-views THREADS=12 TOP_DRT_END_ITER=1
+TOP_DRT_ALLOW_MARKERS=1``, flow of commit ``45837c7``), with the same
+repair (35 slew buffers, 19 cells resized, 3,811 hold buffers, 10,502 nets
+taken up). Its detailed route reran the whole top: the first pass took 79
+minutes and left 12,636 markers (the routed database had 5,069), and the
+second pass stopped 75 minutes in, at 90% with 7,056 markers, on a pin
+that the ECO had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_tile\[1\].u_slice.g_fifo_row\[2\].even_entry\[72\]$_DFF_P_/SE does not have access point
+   Error: eco.tcl, 152 DRT-1231
+
+The stage saves nothing before its route ends, so the top again has no
+database after the ECO and no hand-off views. The stage did not then
+recover from this error. It now does (commit ``18a1424``): it reads the
+pin from its own log, takes up the wires of every net on the pin's cell
+and routes again, at most three times. The second route in one session
+after such a stop has not yet been seen to run. The next flow also
+repairs hold at the tree stage (``top-route-8``), which leaves the ECO
+less to change.
+
 6. Own checks on the routed top
 ===============================
 
@@ -317,6 +340,27 @@ run) misses the skew limit:
 Insertion from the ``clk`` port is 454.5 ps at SS (limit 595 ps); skew
 across every register of both levels is 162.3 ps at SS (limit 100 ps;
 ``top-route-5``: 127.8 ps), and 77.2 ps at FF.
+
+The shift-mode bound was then changed (commit ``c588e81``): ``scan_en``
+into the ``pclk`` registers gets a bound of its own, one shift period with
+its 5,000 ps input delay included. Flat timing on the same netlists and
+parasitics then read shift-mode setup at SS at +0.72 ns (from -4.83 ns).
+
+A second sign-off run on the same routed top before its ECO, with
+``signoff`` 1.6d at eleven threads, started in the next session. The
+lines read from it before that session ended: lock, size, design,
+structure, bench, coverage, equiv, crossings, rtl, gatesim, mutants and
+power passed; placement was open on its ``tool:`` row; lvs was open with
+6 of its 7 items passed and 189 shorts, the supply nets VDD and VSS
+among the shorted pairs; drc, routing, timing, ir and clocks were still
+running. That run's folder and log went with the machine, which was
+replaced before the following session, so these lines stand as they were
+copied while the run went on, and the run gives no verdict.
+
+On the extracted top at TT, 177 register clock pins read over the 60 ps
+clock-slew limit, all on the slice queues' gated leaves of tiles 5, 1 and
+6, each leaf a BUFx12f driving 7 to 14 sinks over a box of about 34 by
+41 um.
 
 8. Not run or not finished when this record was written
 =======================================================
