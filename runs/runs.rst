@@ -45,4 +45,6 @@ run did not reach that figure.
    ``top-route-7``      ``cca19ab`` top   detailed route       -200.8 ps -1.0 ns  -44.4 ps (FF)  0        --     20.1% of 51,507 um2 rows
    ``top-route-8``      ``7f2e282`` top   GR before repair     -133.8 ps -4.1 ns  -17.8 ps (FF)  0        --     --
    ``top-route-8``      ``62caf19`` top   tree and repair      -104.5 ps --       +8.8 ps (FF)   --       --     --
+   ``top-route-9``      ``e3c3d98`` tile  GDS, SIGNOFF PASS    +25.6 ps  0        +9.2 ps (FF)   0        0      3,467 um2
+   ``top-route-9``      ``e3c3d98`` top   GDS, sign-off FAIL   -60.4 ps  -0.25 ns +4.7 ps (FF)   0        564    11,373 um2 of cells
    ==================== =========== ===== ==================== ========= ======== ============== ======== ====== =======================
