@@ -319,3 +319,7 @@ The routed top after its ECO, M1 to M7 drawn from its GDS
   far, and their cause is not known (section 4).
 * The flat timing script's handling of ``SI`` pins in the functional
   mode (section 7).
+
+CI (``bash .ci/run`` in a fresh clone, empty HOME, four threads) passed
+16 of 16 at commit ``b917fb6``, which holds this record's figures; the
+later commit adds only this line.
