@@ -30,6 +30,7 @@ content  = $(shell mkdir -p $(STAMPS); \
 
 include flow/tess_tile/tile.mk
 include flow/tess/top.mk
+include flow/tess/attribute.mk
 include flow/tess/ir.mk
 include flow/ir_hierarchy.mk
 include flow/flat/flat.mk
