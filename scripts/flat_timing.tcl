@@ -219,6 +219,36 @@ proc flat_run {} {
   sta::set_gated_clk_checks_enabled 1
   if {[llength [get_clocks -quiet clk]] != 1} { error "the SDC defines no clock clk" }
 
+  # ------------------------------------------------------------------------
+  # Scan inputs under a held scan enable
+  # ------------------------------------------------------------------------
+
+  # With SE held at 0, OpenSTA drops the SE-conditioned SI checks of the
+  # kit's SDFHx* but keeps their unconditioned default copy, so CLK to SI is
+  # disabled on exactly those flops. Default arcs can't be dropped for the
+  # whole design, because ICGx1's rising CLK to GCLK arc is one of them.
+  set scan_flops 0
+  set enable_values {}
+  set held_off 0
+  foreach pin [get_pins -quiet -hierarchical */SI] {
+    set instance [get_cells -of_objects $pin]
+    set name [get_full_name $instance]
+    set enable [get_pins -quiet $name/SE]
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {$enable eq "" || $clock_pin eq ""} continue
+    incr scan_flops
+    set value [sta::pin_sim_logic_value $enable]
+    dict incr enable_values $value
+    if {$value eq "0"} {
+      set_disable_timing -from CLK -to SI $instance
+      incr held_off
+    }
+  }
+  if {!$scan_flops} { error "no scan flop (SI, SE and CLK pins) was found" }
+  line ""
+  line "Scan flops: $scan_flops, SE at [join [lmap {value count} [lsort -stride 2 $enable_values] {format "%s on %d" $value $count}] {, }]"
+  line "  SI checks not timed, SE held at 0: $held_off"
+
   # An arrival asked for while the SDC was read leaves each net's reduced
   # model behind, which a later set_load does not reach. Read them again.
   read_all_parasitics $top_spef $tile_spef $tiles
@@ -412,8 +442,26 @@ proc flat_run {} {
   line [format "  %-6s %10s %12s %18s" Check WNS TNS "Failing endpoints"]
   line [format "  %-6s %10s %12s %18d" setup [ns $setup_wns] [ns $setup_tns] $setup_failing]
   line [format "  %-6s %10s %12s %18d" hold  [ns $hold_wns]  [ns $hold_tns]  $hold_failing]
-  if {$setup_wns < 0} { lappend failures "setup: worst slack [ns $setup_wns] ns, $setup_failing endpoints failing" }
-  if {$hold_wns < 0}  { lappend failures "hold: worst slack [ns $hold_wns] ns, $hold_failing endpoints failing" }
+
+  # Worst endpoints of the whole unit
+  foreach {check side wns failing} [list setup max $setup_wns $setup_failing hold min $hold_wns $hold_failing] {
+    set ends [find_timing_paths -path_delay $side -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $ends]} { error "no $check path was found" }
+    line ""
+    line "Worst $check endpoints"
+    line ""
+    line [format "  %10s  %-48s %s" "Slack (ns)" Startpoint Endpoint]
+    foreach end [lrange $ends 0 [expr {$path_count - 1}]] {
+      set start [get_full_name [get_property $end startpoint]]
+      set finish [get_full_name [get_property $end endpoint]]
+      line [format "  %10.4f  %-48s %s" [get_property $end slack] $start $finish]
+    }
+    if {$wns < 0} {
+      set worst [lindex $ends 0]
+      lappend failures "$check: worst slack [ns $wns] ns at [get_full_name [get_property $worst endpoint]]\
+        from [get_full_name [get_property $worst startpoint]], $failing endpoints failing"
+    }
+  }
 
   # ------------------------------------------------------------------------
   # Paths across the tile boundary

@@ -122,15 +122,23 @@ flat-timing-placed:
 # Each case runs the script at SS in mode func on a broken copy of the
 # inputs, and passes only when the script exits non-zero with the expected
 # line in its report. FLAT_BAD_INPUTS=placed_inputs runs the cases on the
-# placed netlists, where the wrong-SPEF case has no parasitics to swap and
-# is listed as not run.
+# placed netlists, where the two SPEF cases have no parasitics to edit and
+# are listed as not run.
 FLAT_BAD_INPUTS ?= signoff_inputs
 FLAT_BAD_TILE   ?= g_tile[3].u_tile
 FLAT_BAD        := $(FLAT_OUT)/bad
+
+# The heavy net is the core reset synchronizer's first stage. It keeps its
+# RTL name through the flow and has one load, so the setup miss that its
+# ground capacitance times FLAT_BAD_CAP_SCALE causes ends at a known pin.
+FLAT_BAD_NET       ?= u_core_reset.sync_ff[0]
+FLAT_BAD_ENDPOINT  ?= u_core_reset.sync_ff[1]$$_DFF_PN0_/D
+FLAT_BAD_CAP_SCALE ?= 5000
 flat_bad_top     = $(word 2,$(subst =, ,$(filter FLAT_TOP_NETLIST=%,$(call $(FLAT_BAD_INPUTS),SS))))
 flat_bad_spef    = $(word 2,$(subst =, ,$(filter FLAT_TOP_SPEF=%,$(call $(FLAT_BAD_INPUTS),SS))))
 
 flat_bad_case = $(call flat_session,SS,func,$(FLAT_BAD)/$(1),$(call $(FLAT_BAD_INPUTS),SS),$(2))
+flat_regex    = $(subst $$,\$$,$(subst .,\.,$(subst [,\[,$(subst ],\],$(1)))))
 flat_bad_check = status=$$(cat $(FLAT_BAD)/$(1)/status); \
   if [ "$$status" != 0 ] && grep -q -E '$(2)' $(FLAT_BAD)/$(1)/report.txt; then \
     printf "%-20s caught (exit %s): %s\n" $(1) $$status "$$(grep -m1 -E '$(2)' $(FLAT_BAD)/$(1)/report.txt)"; \
@@ -150,7 +158,21 @@ flat-timing-bad:
 	 ( $(call flat_bad_case,open_tile_clock,FLAT_TOP_NETLIST=$(FLAT_BAD)/top_open_clock.v) ) & \
 	 ( $(call flat_bad_case,tight_skew,FLAT_SKEW_LIMIT_NS=0.001) ) & \
 	 wait
-	@if [ -n "$(flat_bad_spef)" ]; then $(call flat_bad_case,wrong_tile_spef,FLAT_TILE_SPEF=$(flat_bad_spef)); fi
+	@if [ -n "$(flat_bad_spef)" ]; then \
+	  BAD_NET='$(FLAT_BAD_NET)' BAD_SCALE=$(FLAT_BAD_CAP_SCALE) perl -n \
+	    -e 'BEGIN { ($$name = $$ENV{BAD_NET}) =~ s/([.\[\]\$$])/\\$$1/g }' \
+	    -e '$$index = $$1 if !defined $$index && /^\*(\d+) \Q$$name\E$$/;' \
+	    -e '$$inside = 1 if defined $$index && /^\*D_NET \*$$index /;' \
+	    -e '$$section = $$1 if $$inside && /^\*(\w+)/;' \
+	    -e 'if ($$inside && $$section eq "CAP" && /^(\d+) (\S+) (\S+)$$/) { $$_ = sprintf "%s %s %g\n", $$1, $$2, $$3 * $$ENV{BAD_SCALE}; $$scaled++ }' \
+	    -e '$$inside = 0 if /^\*END/;' \
+	    -e 'print;' \
+	    -e 'END { exit($$scaled ? 0 : 1) }' \
+	    $(flat_bad_spef) > $(FLAT_BAD)/top_heavy_net.spef || { echo "no ground capacitance of $(FLAT_BAD_NET) in $(flat_bad_spef)"; exit 1; }; \
+	  ( $(call flat_bad_case,wrong_tile_spef,FLAT_TILE_SPEF=$(flat_bad_spef)) ) & \
+	  ( $(call flat_bad_case,heavy_net,FLAT_TOP_SPEF=$(FLAT_BAD)/top_heavy_net.spef) ) & \
+	  wait; \
+	fi
 	@failed=0; \
 	$(call flat_bad_check,missing_file,^ERROR: can.t read .*no_such_netlist); \
 	$(call flat_bad_check,unlinked_tile,^ERROR: .* instances have no timing view or netlist); \
@@ -158,7 +180,8 @@ flat-timing-bad:
 	$(call flat_bad_check,tight_skew,^FAIL: skew .* over the limit of 0\.0010 ns); \
 	if [ -n "$(flat_bad_spef)" ]; then \
 	  $(call flat_bad_check,wrong_tile_spef,^ERROR: SPEF .* names not found); \
+	  $(call flat_bad_check,heavy_net,^FAIL: setup: worst slack -[0-9.]+ ns at $(call flat_regex,$(FLAT_BAD_ENDPOINT)) from ); \
 	else \
-	  printf "%-20s not run: these inputs have no parasitics\n" wrong_tile_spef; \
+	  printf "%-20s not run: these inputs have no parasitics\n" wrong_tile_spef heavy_net; \
 	fi; \
 	exit $$failed
