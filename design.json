@@ -2,6 +2,7 @@
   "top": "tess",
   "files": [
     "rtl/tess_pkg.sv",
+    "rtl/tess_crossbar_pkg.sv",
     "rtl/apb_regs.sv",
     "rtl/apb_slave.sv",
     "rtl/clock_gate.sv",
@@ -14,6 +15,7 @@
     "rtl/tess_distributor.sv",
     "rtl/tess_drain.sv",
     "rtl/tess_lane.sv",
+    "rtl/tess_pocket.sv",
     "rtl/tess_slice.sv",
     "rtl/tess_tile.sv",
     "rtl/tile_point.sv",

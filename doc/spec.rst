@@ -21,9 +21,9 @@ and counters are reached over a 200 MHz APB port on ``pclk``, which is
 asynchronous to ``clk``.
 
 The unit has two levels. The tile ``tess_tile`` is hardened once and placed
-eight times. The top ``tess`` contains the distributor, eight crossbar slices,
-four index-builder lanes, the output queue of eight ``fakeregfile_128x64``
-macros, the drain and the APB block.
+eight times. The top ``tess`` contains the distributor, eight crossbar slices
+in two pockets, four index-builder lanes, the output queue of eight
+``fakeregfile_128x64`` macros, the drain and the APB block.
 
 The planned sizes are given below. Section 10 records the counts of the first
 synthesis against them.
@@ -305,6 +305,7 @@ The units are listed below in data-flow order.
    Ring walker              tile    Runs the merge walk, one point on each ring a clock, u and v by interpolation multiplies
    Stitcher, step buffer    tile    Orders points and triangles into steps, up to two steps a clock, credit counter
    Crossbar slice (x8)      top     Ten-step FIFO, lane requests, credit return, head pacing (``step_hold``)
+   Pocket OR (x2)           top     ORs the lane buses of the pocket's four slices into one bus per lane
    Lane arbiters            top     One arbiter per lane over the eight slices
    Index-builder lane (x4)  top     Expands the two records of a step and forms the queue address
    Queue control, drain     top     Per-tag write counters, slot rings, read addressing, 512-bit output stage
@@ -316,6 +317,13 @@ take the patch. It assigns the tags 0, 1, 2 and so on (modulo 16) in arrival
 order, and hands each non-culled patch to the next tile in round-robin order
 that has its input register free. A culled patch is marked complete with no
 records in queue control and goes to no tile.
+
+The distributor's word register loads ``patch_data`` in every clock in which
+``patch_ready`` is high, whether ``patch_valid`` is high or not, because
+``patch_valid`` arrives too late to enable a clock gate (section 6.5). A held
+patch is never overwritten, because ``patch_ready`` is high with the
+register full only in the clock in which that patch moves to a tile or is
+culled.
 
 A tile holds one patch in its input register while it walks another, and
 walks patches in arrival order. Its steps are sent in order, at most two a
@@ -418,6 +426,14 @@ served loses ``left`` and so priority, and a patch that waits keeps it, so a
 high-factor patch neither starves the others nor is starved. The priorities
 are registered a clock ahead of the grant.
 
+Each slice drives a 104-bit lane word for every lane, which carries the
+granted step's two slots, row, tag and last flag in the clock after the
+grant and is zero otherwise. The step's index and remaining count stay in
+the slice. Because a lane grants one slice at a time, the words of all
+slices can be ORed. Each pocket ORs the words of its own four slices in
+``tess_pocket``, and sends one word per lane towards the banks. The lane
+ORs the two pockets' words directly before its input register.
+
 4.5 Drain
 ---------
 
@@ -442,9 +458,9 @@ while its patch is the head patch, with ``rec_ready`` high from then until
 the record's beat. The pipeline uses all 8 cycles. The arbitration register
 at edge 2 is the one that the plan kept in reserve: the trial placement of
 the top showed the request and grant path across the spine at about 1.4 ns,
-so the grant is registered and the pocket muxes select a clock later. Steps
-``4k + 3`` and ``4k + 4`` are never sent together (section 4.1), so no step
-needs a ninth cycle for a second row.
+so the grant is registered and the slices select their steps a clock later.
+Steps ``4k + 3`` and ``4k + 4`` are never sent together (section 4.1), so no
+step needs a ninth cycle for a second row.
 
 .. table:: Head-patch pipeline
 
@@ -454,7 +470,7 @@ needs a ninth cycle for a second row.
    0      tile step output register
    1      slice FIFO entry in the notch (the oldest at once when empty)
    2      grant register, after arbitration
-   3      lane input register, after the pocket muxes
+   3      lane input register, after the slice, pocket and lane ORs
    4      lane output register, records and queue address
    5      SRAM write
    6      SRAM read, in the clock after the write counter moves
@@ -659,24 +675,55 @@ that changed during the reset is never performed and is answered with
 ------------------
 
 The unit has two modes, ``func`` and ``shift``. Scan is full scan: every
-register except the synchronizers is a scan flop. ASAP7's scan flop
-``SDFHx1`` has only an inverted output, so the chains invert. The flops are
-swapped by an odb script after floorplan, and chains are stitched by
-location after global placement.
+register except the synchronizers and the chain ends of the tiles is a scan
+flop. ASAP7's scan flop ``SDFHx1`` has only an inverted output, so the chains
+invert. The flops are swapped by an odb script after floorplan, and chains
+are stitched by location after global placement.
 
 .. table:: Scan chains
 
-   ========== ================================================
+   ========== ===================================================================
    Chains     Contents
-   ========== ================================================
-   0 to 31    tile ``t`` chain ``c`` is chain ``4t + c``
+   ========== ===================================================================
+   0 to 31    ``scan_head[4t + c]``, tile ``t`` chain ``c``, then ``scan_tail[4t + c]``
    32 to 38   registers of the top in the ``clk`` domain
    39         registers of the top in the ``pclk`` domain
-   ========== ================================================
+   ========== ===================================================================
+
+Each tile chain starts on a plain ``clk`` flop of the top, ``scan_head``,
+and ends on another, ``scan_tail``. Both are placed beside their ports,
+within 45 um of the west edge, and stay out of the top's own chains. They
+add two bits to each of chains 0 to 31 in ``shift``. Without them the
+west-edge ports reached the east tiles directly, and in ``top-route-9`` at
+SS in ``func`` ``scan_out[30]`` missed its budget by 60.4 ps and
+``scan_in[30]`` by 34.6 ps, since the tile's timing model keeps its scan
+input checks in every mode.
 
 Clock gates are instances of the wrapper ``clock_gate`` around ``ICGx1``,
 whose enable is the register group's enable ORed with the internal reset and
 whose test enable is ``scan_en``. No clock-gating pass runs in synthesis.
+
+An input port must reach a clock gate's enable only through a register,
+because the enable settles in half a clock less the gate's setup and a
+port's budget leaves too little of that. The three gates whose register
+groups loaded on a port's handshake therefore open on a register, as the
+next table shows. Its slack is that of the old enable in ``top-route-9``,
+at SS in ``func``.
+
+.. table:: Gates taken off the port handshakes
+
+   ============================== ====================== ================================ ============================ ===========
+   Gate                           Registers              Enable, besides the reset        Port taken out               Old slack
+   ============================== ====================== ================================ ============================ ===========
+   ``u_distributor.u_word_gate``  patch word and tag     ``patch_ready``                  ``patch_valid``              -54.5 ps
+   ``u_drain.u_output_gate``      record port outputs    beat in the read-data buffer     ``rec_ready``                +20.0 ps
+   ``u_apb_slave.u_held_gate``    held APB request       no access pending                ``apb_sel``, ``apb_enable``  +2,680.9 ps
+   ============================== ====================== ================================ ============================ ===========
+
+The word register loads in every ready clock (section 4.1). In the output
+register ``rec_ready`` selects between the next beat and the one held. The
+held request follows the bus in every ``pclk`` clock until an access
+starts, and then holds that access until its acknowledge returns.
 
 7. Memories
 ===========
@@ -748,11 +795,24 @@ tiles in a row at most 12 um apart. Neighbouring tiles are mirrored in
 pairs, so that the notches of tiles 0, 1, 4 and 5 form the west pocket and
 those of tiles 2, 3, 6 and 7 the east pocket. The spine is the top's logic
 region, not a channel. Data flows west to east along it. The patch input,
-the distributor and the APB block sit at the west end, the slices and
-arbiters in the pockets, and each lane at the east end beside its bank pair,
-with the drain and the output stage. The patch port, APB, clocks, resets and
-scan lie on the west edge and the record port on the east edge, within the
-spine's height.
+the distributor and the APB block sit at the west end, the slices, their
+pocket ORs and the arbiters in the pockets, and each lane at the east end
+beside its bank pair, with the drain and the output stage. The patch port,
+APB, clocks, resets and scan lie on the west edge and the record port on the
+east edge, within the spine's height.
+
+Each pocket ORs the lane buses of its own four slices, so that two buses per
+lane leave the pockets for the lanes instead of eight. The lanes use 104 of
+the 125 bits of a step, so 832 wires run from the pockets to the lanes
+against 3,328 from eight slices. The last two-input OR of each bit sits at
+the lane's input register. This carries out the fix of finding R5 in the
+design review (section 1), which combines the steps in each pocket. In
+``top-route-9`` the eight-input OR trees were placed in the middle of the
+spine. The last OR gates of all 416 used lane bits lie between x = 203 and
+248 um, and 3,668 of the 11,526 cells between the slices' FIFO entries and
+the lane input registers lie in the 40 um square at x 200 to 240 um, y 120
+to 160 um (a count on that run's routed database by a script that is not in
+the repository).
 
 M7 runs vertically and M8 horizontally, and M8 and M9 carry power only. Top
 signals therefore cross a tile only vertically on M7, and every horizontal

@@ -3,6 +3,7 @@
 // Registers, counters and clk end of the crossing
 // ============================================================================
 
+(* keep_hierarchy *)
 module apb_regs (
   input  logic        clk,
   input  logic        reset_n,

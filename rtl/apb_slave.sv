@@ -3,6 +3,7 @@
 // APB slave and pclk end of the crossing
 // ============================================================================
 
+(* keep_hierarchy *)
 module apb_slave (
   input  logic        pclk,
   input  logic        reset_n,
@@ -129,9 +130,13 @@ module apb_slave (
   end
 
   // Held request
+  // The register follows the bus while no access is pending, so that its
+  // gate opens on a register rather than on apb_sel and apb_enable. An
+  // access is loaded at its start edge and held until the acknowledge
+  // returns.
   clock_gate u_held_gate (
     .clk      (pclk),
-    .enable   (start || !reset_n),
+    .enable   (!busy || !reset_n),
     .scan_en  (scan_en),
     .gated_clk(held_clock)
   );

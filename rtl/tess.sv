@@ -4,7 +4,7 @@
 // ============================================================================
 
 module tess
-  import tess_pkg::*;
+  import tess_pkg::*, tess_crossbar_pkg::*;
 (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -149,9 +149,9 @@ module tess
   logic [NUM_TILES-1:0][STEP_WIDTH-1:0]  request_left;
   logic [NUM_TILES-1:0]                  grant_first;
   logic [NUM_TILES-1:0]                  grant_second;
-  logic [NUM_TILES-1:0][NUM_LANES-1:0][W-1:0] slice_lane_step;
-
-  assign scan_out[39:32] = '0;
+  logic [NUM_TILES-1:0][NUM_LANES-1:0][LANE_WIDTH-1:0] slice_lane_step;
+  logic [4*NUM_TILES-1:0]                tile_scan_out;
+  logic [4*NUM_TILES-1:0]                scan_head;
 
   for (genvar t = 0; t < NUM_TILES; t++) begin : g_tile
     logic           in_ready;
@@ -172,8 +172,8 @@ module tess
       .step_credit(step_credit),
       .step_hold  (step_hold),
       .scan_en    (scan_en),
-      .scan_in    (scan_in[4*t +: 4]),
-      .scan_out   (scan_out[4*t +: 4])
+      .scan_in    (scan_head[4*t +: 4]),
+      .scan_out   (tile_scan_out[4*t +: 4])
     );
 
     tess_slice u_slice (
@@ -233,6 +233,29 @@ module tess
   );
 
   // ==========================================================================
+  // Pockets
+  // ==========================================================================
+
+  // The notches of a pocket's four tiles face each other in the floorplan
+  localparam int POCKETS = 2;
+  localparam int POCKET_TILE [POCKETS][4] = '{'{0, 1, 4, 5}, '{2, 3, 6, 7}};
+
+  logic [POCKETS-1:0][NUM_LANES-1:0][LANE_WIDTH-1:0] pocket_lane_step;
+
+  for (genvar p = 0; p < POCKETS; p++) begin : g_pocket
+    logic [3:0][NUM_LANES-1:0][LANE_WIDTH-1:0] slice_step;
+
+    for (genvar k = 0; k < 4; k++) begin : g_slice
+      assign slice_step[k] = slice_lane_step[POCKET_TILE[p][k]];
+    end
+
+    tess_pocket u_pocket (
+      .slice_step(slice_step),
+      .lane_step (pocket_lane_step[p])
+    );
+  end
+
+  // ==========================================================================
   // Index-builder lanes and queue banks
   // ==========================================================================
 
@@ -248,24 +271,17 @@ module tess
   logic [NUM_BANKS-1:0][RECORD_WIDTH-1:0]  read_data;
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
-    logic [W-1:0]            lane_step;
     logic                    write_valid;
     logic [6:0]              write_address;
     logic [RECORD_WIDTH-1:0] write_even;
     logic [RECORD_WIDTH-1:0] write_odd;
 
-    always_comb begin
-      lane_step = '0;
-      for (int t = 0; t < NUM_TILES; t++) begin
-        lane_step = lane_step | slice_lane_step[t][l];
-      end
-    end
-
     tess_lane u_lane (
       .clk          (clk),
       .rst_n        (lane_reset_n),
       .step_valid   (lane_valid[l]),
-      .step         (lane_step),
+      .west_step    (pocket_lane_step[0][l]),
+      .east_step    (pocket_lane_step[1][l]),
       .slot_base    (slot_base),
       .write_valid  (write_valid),
       .write_address(write_address),
@@ -349,6 +365,25 @@ module tess
     .check_delivered     (check_delivered),
     .check_generation    (check_generation)
   );
+
+  // ==========================================================================
+  // Scan chain ends
+  // ==========================================================================
+
+  // Each tile chain starts and ends on a top flop beside its ports, which
+  // takes the wire to and from the east tiles out of the port budgets. The
+  // tiles' timing models keep their scan input checks in every mode. These
+  // flops must stay plain and off the top's own chains, and each tile
+  // chain is two bits longer in shift.
+  logic [4*NUM_TILES-1:0] scan_tail;
+
+  always_ff @(posedge clk) begin
+    scan_head <= scan_in[4*NUM_TILES-1:0];
+    scan_tail <= tile_scan_out;
+  end
+
+  assign scan_out[4*NUM_TILES-1:0] = scan_tail;
+  assign scan_out[39:4*NUM_TILES]  = '0;
 
   // ==========================================================================
   // APB block

@@ -3,6 +3,7 @@
 // Lane arbiters over the eight crossbar slices
 // ============================================================================
 
+(* keep_hierarchy *)
 module tess_arbiter
   import tess_pkg::*;
 (

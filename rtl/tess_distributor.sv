@@ -3,6 +3,7 @@
 // Patch intake, cull test, tag assignment and tile hand-off
 // ============================================================================
 
+(* keep_hierarchy *)
 module tess_distributor
   import tess_pkg::*;
 (
@@ -125,9 +126,13 @@ module tess_distributor
     end
   end
 
+  // The word register loads in every ready clock, taken or not, because
+  // patch_valid arrives too late for a clock-gate enable. A full register
+  // is ready only in the clock that its patch moves on (a_ready_implies_room),
+  // so a held patch is never overwritten.
   clock_gate u_word_gate (
     .clk      (clk),
-    .enable   (patch_load || !rst_n),
+    .enable   (patch_ready || !rst_n),
     .scan_en  (scan_en),
     .gated_clk(word_clock)
   );

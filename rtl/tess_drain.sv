@@ -3,6 +3,7 @@
 // Queue control, head tracking and record port
 // ============================================================================
 
+(* keep_hierarchy *)
 module tess_drain
   import tess_pkg::*;
 #(
@@ -645,24 +646,29 @@ module tess_drain
     end
   end
 
+  // The gate opens whenever the buffer holds a beat, and rec_ready only
+  // selects between the next beat and the one held, because an input port
+  // leaves too little of the half clock for a clock-gate enable.
   clock_gate u_output_gate (
     .clk      (clk),
-    .enable   (buffer_pop || !rst_n),
+    .enable   (buffer_count != 2'd0 || !rst_n),
     .scan_en  (scan_en),
     .gated_clk(output_clock)
   );
 
   always_ff @(posedge output_clock) begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      rec_data[b*RECORD_WIDTH +: RECORD_WIDTH] <= head_keep[b]
-        ? {head_slots[b][SLOT_WIDTH-1 -: 2], head_patch, 13'd0, head_slots[b][PAYLOAD_WIDTH-1:0]}
-        : '0;
+    if (output_load) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        rec_data[b*RECORD_WIDTH +: RECORD_WIDTH] <= head_keep[b]
+          ? {head_slots[b][SLOT_WIDTH-1 -: 2], head_patch, 13'd0, head_slots[b][PAYLOAD_WIDTH-1:0]}
+          : '0;
+      end
+      rec_keep         <= head_keep;
+      rec_last         <= head_last;
+      output_tag       <= head_patch;
+      output_points    <= head_points;
+      output_triangles <= head_triangles;
     end
-    rec_keep         <= head_keep;
-    rec_last         <= head_last;
-    output_tag       <= head_patch;
-    output_points    <= head_points;
-    output_triangles <= head_triangles;
   end
 
   // Counter events

@@ -3,14 +3,16 @@
 // Index-builder lane, step to two queue records
 // ============================================================================
 
+(* keep_hierarchy *)
 module tess_lane
-  import tess_pkg::*;
+  import tess_pkg::*, tess_crossbar_pkg::*;
 (
   input  logic                    clk,
   input  logic                    rst_n,
 
   input  logic                    step_valid,
-  input  logic [W-1:0]            step,
+  input  logic [LANE_WIDTH-1:0]   west_step,
+  input  logic [LANE_WIDTH-1:0]   east_step,
   input  logic [7:0][4:0]         slot_base,
 
   output logic                    write_valid,
@@ -22,6 +24,7 @@ module tess_lane
   output logic                    write_last
 );
 
+  logic [LANE_WIDTH-1:0] step;
   logic                  input_valid;
   logic [SLOT_WIDTH-1:0] input_slot0;
   logic [SLOT_WIDTH-1:0] input_slot1;
@@ -30,7 +33,9 @@ module tess_lane
   logic                  input_last;
   logic [4:0]            ring_row;
 
-  // Input register after the pocket multiplexers
+  // Input register after the last OR of the two pockets
+  assign step = west_step | east_step;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
@@ -40,11 +45,11 @@ module tess_lane
   end
 
   always_ff @(posedge clk) begin
-    input_slot0 <= step[STEP_SLOT0_LSB +: SLOT_WIDTH];
-    input_slot1 <= step[STEP_SLOT1_LSB +: SLOT_WIDTH];
-    input_row   <= step[STEP_INDEX_LSB + 2 +: 5];
-    input_tag   <= step[STEP_TAG_LSB +: TAG_WIDTH];
-    input_last  <= step[STEP_LAST_BIT];
+    input_slot0 <= step[LANE_SLOT0_LSB +: SLOT_WIDTH];
+    input_slot1 <= step[LANE_SLOT1_LSB +: SLOT_WIDTH];
+    input_row   <= step[LANE_ROW_LSB +: 5];
+    input_tag   <= step[LANE_TAG_LSB +: TAG_WIDTH];
+    input_last  <= step[LANE_LAST_BIT];
   end
 
   // Record: kind, tag, zero bits, payload

@@ -3,8 +3,9 @@
 // Crossbar slice with step FIFO and head pacing
 // ============================================================================
 
+(* keep_hierarchy *)
 module tess_slice
-  import tess_pkg::*;
+  import tess_pkg::*, tess_crossbar_pkg::*;
 #(
   localparam int TAGS  = 1 << TAG_WIDTH,
   localparam int SLOTS = 8
@@ -47,7 +48,7 @@ module tess_slice
   output logic [STEP_WIDTH-1:0]               request_left,
   input  logic                                grant_first,
   input  logic                                grant_second,
-  output logic [NUM_LANES-1:0][W-1:0]         lane_step,
+  output logic [NUM_LANES-1:0][LANE_WIDTH-1:0] lane_step,
 
   // Head-patch bound check
   input  logic                                check_ready,
@@ -208,8 +209,8 @@ module tess_slice
       logic second_here;
       first_here   = granted != 2'd0 && grant_lane == 2'(l);
       second_here  = granted[1] && grant_lane == 2'(l - 1);
-      lane_step[l] = ({W{(first_here && !oldest_odd) || (second_here && oldest_odd)}} & even_word)
-                   | ({W{(first_here && oldest_odd) || (second_here && !oldest_odd)}} & odd_word);
+      lane_step[l] = ({LANE_WIDTH{(first_here && !oldest_odd) || (second_here && oldest_odd)}} & lane_word(even_word))
+                   | ({LANE_WIDTH{(first_here && oldest_odd) || (second_here && !oldest_odd)}} & lane_word(odd_word));
     end
   end
 

@@ -36,3 +36,9 @@ export ASAP7_USE_VT       = LVT RVT SLVT
 export ADDER_MAP_FILE     =
 export SYNTH_ARGS         = -noabc
 export SYNTH_HIERARCHICAL = 0
+
+# The top's units carry keep_hierarchy in the RTL, so that every cell keeps
+# its unit's name for the fences. Across a kept boundary synthesis no longer
+# removes logic behind unused or constant ports: 57,090 logic cells without
+# this, 55,999 with it, against the specification's 57,000.
+export SYNTH_OPT_HIER     = 1
