@@ -34,6 +34,7 @@ include flow/tess/attribute.mk
 include flow/tess/ir.mk
 include flow/ir_hierarchy.mk
 include flow/flat/flat.mk
+include flow/model_check.mk
 
 # ----------------------------------------------------------------------------
 # Own simulations

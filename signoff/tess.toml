@@ -121,3 +121,16 @@ mode     = "func"
 workload = "test=power_virus"
 from_ns  = "virus_start_ns"
 to_ns    = "virus_end_ns"
+
+# Committed hand-off views against the ones just built
+[[rebuilt]]
+committed = "views/tess/*.lib"
+built     = "build/tess/views/*.lib"
+
+[[rebuilt]]
+committed = "views/tess/tess_func.sdc"
+built     = "build/tess/views/tess_func.sdc"
+
+[[rebuilt]]
+committed = "views/tess/tess_shift.sdc"
+built     = "build/tess/views/tess_shift.sdc"

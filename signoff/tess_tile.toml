@@ -68,3 +68,20 @@ mode     = "func"
 workload = "test=power_virus"
 from_ns  = "busy_start_ns"
 to_ns    = "busy_end_ns"
+
+# Committed hand-off views against the ones just built
+[[rebuilt]]
+committed = "views/tess_tile/tess_tile.lef"
+built     = "build/tess_tile/views/tess_tile.lef"
+
+[[rebuilt]]
+committed = "views/tess_tile/*.lib"
+built     = "build/tess_tile/views/*.lib"
+
+[[rebuilt]]
+committed = "views/tess_tile/tess_tile_func.sdc"
+built     = "build/tess_tile/views/tess_tile_func.sdc"
+
+[[rebuilt]]
+committed = "views/tess_tile/tess_tile_shift.sdc"
+built     = "build/tess_tile/views/tess_tile_shift.sdc"

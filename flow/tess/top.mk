@@ -171,11 +171,25 @@ $(TOP_DB)/13_eco.odb: $(TOP_DB)/12_final.odb $(TOP_CORNERS) $(call content,top_e
 # Hand-off views of the routed top
 # ----------------------------------------------------------------------------
 
-$(TOP_HANDOFF)/tess.lef: $(TOP_DB)/13_eco.odb $(call content,top_views,$(TOP_DIR)/views.tcl $(TOP_FUNC_SDC))
-	export TOP_VIEW_CORNER=SS; $(call top_stage,views,14_views_ss)
+# One SPEF, of the flow's single RC corner, serves every model. The SS
+# session writes the abstract, the rule's target, and so runs last.
+$(TOP_HANDOFF)/tess.lef: $(TOP_DB)/13_eco.odb $(call content,top_views,$(TOP_DIR)/views.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC))
+	mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_FINAL)/tess.gds $(TOP_FINAL)/tess.v $(TOP_FINAL)/tess.spef $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_HANDOFF)/
 	export TOP_VIEW_CORNER=FF; $(call top_stage,views,14_views_ff)
 	export TOP_VIEW_CORNER=TT; $(call top_stage,views,14_views_tt)
-	cp $(TOP_FINAL)/tess.gds $(TOP_FINAL)/tess.v $(TOP_FINAL)/tess.spef $(TOP_HANDOFF)/
+	export TOP_VIEW_CORNER=SS; $(call top_stage,views,14_views_ss)
+
+# The Liberty models and SDC are committed. The abstract (13 MB, most of
+# it obstructions), the netlist (66 MB), the SPEF and the GDS are not.
+TOP_COMMITTED := $(foreach corner,ss tt ff,tess_$(corner).lib) tess_func.sdc tess_shift.sdc
+
+.PHONY: top-views-commit views-commit
+top-views-commit:
+	mkdir -p $(VIEWS_COMMITTED)/tess
+	cp $(addprefix $(TOP_HANDOFF)/,$(TOP_COMMITTED)) $(VIEWS_COMMITTED)/tess/
+
+views-commit: tile-views-commit top-views-commit
 
 # ----------------------------------------------------------------------------
 # Targets

@@ -39,7 +39,6 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $copy
-file copy -force $::env(TOP_FUNC_SDC) $views/tess.sdc
 
 set ::clock_tree_built 1
 read_sdc_strict $model_sdc

@@ -129,14 +129,29 @@ $(TILE_DB)/13_eco.odb: $(TILE_DB)/12_final.odb $(call content,tile_eco,$(TILE_DI
 	$(call tile_stream,13_stream.log)
 
 # ----------------------------------------------------------------------------
-# Views of the routed tile
+# Hand-off views of the routed tile
 # ----------------------------------------------------------------------------
 
-$(TILE_VIEWS)/tess_tile.lef: $(TILE_DB)/13_eco.odb $(call content,tile_views,$(TILE_DIR)/views.tcl $(TILE_FUNC_SDC))
-	export TILE_VIEW_CORNER=SS; $(TILE_OPENROAD) $(TILE_DIR)/views.tcl 2>&1 | tee $(TILE_LOGS)/14_views_ss.log; test $${PIPESTATUS[0]} -eq 0
+# The flow extracts a single RC corner, as the kit ships one set of
+# extraction rules, so one SPEF stands beside the SS, TT and FF models.
+# The SS session writes the abstract, the rule's target, and so runs last.
+$(TILE_VIEWS)/tess_tile.lef: $(TILE_DB)/13_eco.odb $(call content,tile_views,$(TILE_DIR)/views.tcl $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC))
+	mkdir -p $(TILE_VIEWS)
+	cp $(TILE_FINAL)/tess_tile.gds $(TILE_FINAL)/tess_tile.v $(TILE_FINAL)/tess_tile.spef $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) $(TILE_VIEWS)/
 	export TILE_VIEW_CORNER=FF; $(TILE_OPENROAD) $(TILE_DIR)/views.tcl 2>&1 | tee $(TILE_LOGS)/14_views_ff.log; test $${PIPESTATUS[0]} -eq 0
 	export TILE_VIEW_CORNER=TT; $(TILE_OPENROAD) $(TILE_DIR)/views.tcl 2>&1 | tee $(TILE_LOGS)/14_views_tt.log; test $${PIPESTATUS[0]} -eq 0
-	cp $(TILE_FINAL)/tess_tile.gds $(TILE_FINAL)/tess_tile.v $(TILE_FINAL)/tess_tile.spef $(TILE_FUNC_SDC) $(TILE_VIEWS)/
+	export TILE_VIEW_CORNER=SS; $(TILE_OPENROAD) $(TILE_DIR)/views.tcl 2>&1 | tee $(TILE_LOGS)/14_views_ss.log; test $${PIPESTATUS[0]} -eq 0
+
+# Text views under 2 MB each are committed under views/, where sign-off's
+# rebuilt check compares them with the ones just built. The netlist
+# (6 MB), the SPEF and the GDS stay in build/.
+VIEWS_COMMITTED := $(abspath views)
+TILE_COMMITTED  := tess_tile.lef $(foreach corner,ss tt ff,tess_tile_$(corner).lib) tess_tile_func.sdc tess_tile_shift.sdc
+
+.PHONY: tile-views-commit
+tile-views-commit:
+	mkdir -p $(VIEWS_COMMITTED)/tess_tile
+	cp $(addprefix $(TILE_VIEWS)/,$(TILE_COMMITTED)) $(VIEWS_COMMITTED)/tess_tile/
 
 # Views of the placed tile, for the top's early checks in CI
 TILE_VIEWS_PLACED := $(TILE_WORK)/views_placed
