@@ -7,9 +7,33 @@ source $::env(TOP_DIR)/load.tcl
 load_views
 read_verilog $::env(TOP_NETLIST)
 link_design tess
+
+# ----------------------------------------------------------------------------
+# Unit names
+# ----------------------------------------------------------------------------
+
+# Synthesis keeps the top's units as modules, and linking flattens them
+# with '/' between a unit and its cells. The constraints, the flow and the
+# sign-off lists name cells with '.' inside a unit, as flat synthesis did,
+# so every cell and net takes '.' in its place.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string first / $name] < 0} continue
+  if {![$inst rename [string map {/ .} $name]]} { error "cell $name can't take its unit name" }
+  incr renamed
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[string first / $name] < 0} continue
+  if {![$net rename [string map {/ .} $name]]} { error "net $name can't take its unit name" }
+}
+if {$renamed == 0} { error "no cell carries a unit name; synthesis kept no hierarchy" }
+puts "unit names: $renamed cells"
+
 read_sdc_strict $::env(TOP_FUNC_SDC)
 
-set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set site  NULL
 foreach lib [[ord::get_db] getLibs] {

@@ -296,16 +296,83 @@ proc tiles_as_cover {script} {
   return -options $options $result
 }
 
+# ----------------------------------------------------------------------------
+# Fences
+# ----------------------------------------------------------------------------
+
+# Each unit has a region (global_place.tcl). The legaliser keeps every cell
+# that is in no group out of every region, inclusive ones too: in a trial
+# of the fenced top it failed on 134 record-port buffers in the drain's
+# region. So a cell that repair, the tree or the scan stitch puts down
+# inside a region joins that region's group before it is legalised.
+proc region_join {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] != 1} { error "region [$region getName] has [llength $groups] groups" }
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+    }
+  }
+  if {![llength $boxes]} return
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region $boxes {
+      lassign $region x0 y0 x1 y1 group
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  if {$joined} { puts "region_join: $joined cells inside a region joined its group" }
+}
+
+# check_placement failed every cell that the legaliser had put in the top
+# row of a southern notch (DPL-0008), although each lay inside its fence:
+# the check reads the fences from the lowest row, 0.27 um up since
+# grid.tcl removed the die's edge row. A one-site row at the die's origin,
+# there only while the check runs, mends it (top-route-6).
+proc with_origin_row {script} {
+  set block  [ord::get_db_block]
+  set rows   [$block getRows]
+  set site   [[lindex $rows 0] getSite]
+  set origin 0
+  foreach row $rows {
+    if {[$row getOrigin] eq {0 0}} { set origin 1 }
+  }
+  set row NULL
+  if {!$origin} {
+    set row [odb::dbRow_create $block ROW_ORIGIN $site 0 0 R0 HORIZONTAL 1 [$site getWidth]]
+  }
+  set code [catch {uplevel 1 $script} result options]
+  if {$row ne "NULL"} { odb::dbRow_destroy $row }
+  return -options $options $result
+}
+
 # Every placement command of every stage runs so. The tree and repair can
-# put buffers on a tile's L, and with the notches fenced (top-route-6) the
-# legaliser's default window of 500 sites and 100 rows missed two clock
-# buffers so. It is widened to 80 um wherever no window is given.
+# put buffers on a tile's L, and beside a notch its fence bars the near
+# side: the legaliser's default window of 500 sites and 100 rows missed two
+# clock buffers so (top-route-6). It is widened to 80 um wherever no window
+# is given.
 foreach command {global_placement detailed_placement check_placement filler_placement optimize_mirroring} {
   if {[info commands ::block_$command] eq ""} {
     rename ::$command ::block_$command
     set body "tiles_as_cover { ::block_$command {*}\$args }"
-    if {$command eq "detailed_placement"} {
-      set body "if {\[lsearch -exact \$args -max_displacement\] < 0} { lappend args -max_displacement {80 80} }\n$body"
+    switch $command {
+      detailed_placement {
+        set body "region_join\nif {\[lsearch -exact \$args -max_displacement\] < 0} { lappend args -max_displacement {80 80} }\n$body"
+      }
+      check_placement {
+        set body "with_origin_row { $body }"
+      }
     }
     proc ::$command {args} $body
   }
