@@ -442,39 +442,100 @@ if {[llength $clk_lengths] == [llength $clk_chains] && [tcl::mathfunc::max {*}$c
   lappend broken "clk chains unbalanced: $clk_lengths"
 }
 
-# Tile chains pass straight through, scan_in[4t+c] to tile t and back out,
-# across any buffers that repair put on the way
-proc buffered_port {net port upstream} {
-  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $port} { return 1 }
+# Tile chains run from scan_in[4t+c] through scan_head, tile t's chain c and
+# scan_tail to scan_out[4t+c]. Every link may pass buffers and inverters.
+proc chain_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    if {$current eq "NULL" || [dict exists $seen $current]} continue
+    dict set seen $current 1
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend sinks [list [$bterm getName] NULL] }
     }
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
-      if {$upstream && [$iterm isOutputSignal]} { set next [[$inst findITerm A] getNet] }
-      if {!$upstream && [$iterm isInputSignal]} { set next [[$inst findITerm Y] getNet] }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set name   [string map {\\ {}} [$inst getName]]
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+        continue
+      }
+      if {[string match DFFHQN* $master]} { regexp {^scan_(head|tail)\[\d+\]} $name name }
+      lappend sinks [list "$name/[[$iterm getMTerm] getName]" $inst]
     }
-    set net $next
   }
-  return 0
+  return $sinks
 }
 
+proc chain_link {net from want} {
+  set sinks [chain_sinks $net]
+  set labels [lmap sink $sinks {lindex $sink 0}]
+  if {$labels ne [list $want]} {
+    error "$from reaches [expr {[llength $labels] ? [join $labels {, }] : {nothing}}], not $want"
+  }
+  return [lindex $sinks 0 1]
+}
+
+set ended 0
 for {set t 0} {$t < [llength $tiles]} {incr t} {
   set tile [lindex $tiles $t]
+  set tile_name [string map {\\ {}} [$tile getName]]
   for {set c 0} {$c < 4} {incr c} {
     set chain [expr {4 * $t + $c}]
-    if {![buffered_port [[$tile findITerm "scan_in\[$c\]"] getNet] "scan_in\[$chain\]" 1]} {
-      lappend broken "tile $t scan_in\[$c\] not on scan_in\[$chain\]"
-    }
-    if {![buffered_port [[$tile findITerm "scan_out\[$c\]"] getNet] "scan_out\[$chain\]" 0]} {
-      lappend broken "tile $t scan_out\[$c\] not on scan_out\[$chain\]"
+    set failed [catch {
+      set head [chain_link [[$block findBTerm "scan_in\[$chain\]"] getNet] "scan_in\[$chain\]" "scan_head\[$chain\]/D"]
+      chain_link [[$head findITerm QN] getNet] "scan_head\[$chain\]" "$tile_name/scan_in\[$c\]"
+      set tail [chain_link [[$tile findITerm "scan_out\[$c\]"] getNet] "tile $t scan_out\[$c\]" "scan_tail\[$chain\]/D"]
+      chain_link [[$tail findITerm QN] getNet] "scan_tail\[$chain\]" "scan_out\[$chain\]"
+      foreach inst [list $head $tail] {
+        if {[clock_root $inst] ne "clk"} { error "[$inst getName] not on clk" }
+      }
+    } message]
+    if {$failed} {
+      lappend broken "chain $chain: $message"
+    } else {
+      incr ended
     }
   }
 }
-verdict scan_chains [expr {[llength $broken] == 0}] \
-  [expr {[llength $broken] ? "[llength $broken]: [lrange $broken 0 4]" : "chains 32 to 39: $lengths; tiles on 0 to 31; [llength $plain] plain flops kept"}]
+verdict scan_chains [expr {[llength $broken] == 0 && $ended == 32}] \
+  [expr {[llength $broken] ? "[llength $broken]: [lrange $broken 0 4]" : "chains 32 to 39: $lengths; $ended tile chains through scan_head and scan_tail; [llength $plain] plain flops kept"}]
+
+# ----------------------------------------------------------------------------
+# Scan chain ends
+# ----------------------------------------------------------------------------
+
+# Every scan_head and scan_tail flop stands in the west fence, about 40 um
+# wide, beside the scan ports.
+set max_end_distance 45.0
+set die_west [um [$die xMin]]
+set ends {}
+set misplaced_ends {}
+foreach inst $cells {
+  if {![string match DFFHQN* [[$inst getMaster] getName]]} continue
+  if {![regexp {^scan_(head|tail)\[\d+\]} [string map {\\ {}} [$inst getName]] end]} continue
+  if {![$inst isPlaced]} {
+    lappend misplaced_ends "$end unplaced"
+    continue
+  }
+  lappend ends [list [expr {[lindex [box_of $inst] 2] - $die_west}] $end]
+}
+set ends [lsort -real -decreasing -index 0 $ends]
+foreach entry $ends {
+  lassign $entry distance end
+  if {$distance > $max_end_distance} { lappend misplaced_ends [format "%s at %.1f um" $end $distance] }
+}
+set counted_ends [llength [lsort -unique [lmap entry $ends {lindex $entry 1}]]]
+if {$counted_ends != 64 || [llength $ends] != 64} {
+  lappend misplaced_ends "[llength $ends] placed flops, $counted_ends distinct heads and tails, 64 wanted"
+}
+set farthest [expr {[llength $ends] ? [format "%s at %.1f um" [lindex $ends 0 1] [lindex $ends 0 0]] : "none"}]
+verdict scan_ends [expr {[llength $misplaced_ends] == 0}] \
+  [expr {[llength $misplaced_ends] ? "[llength $misplaced_ends]: [lrange $misplaced_ends 0 4]; at most $max_end_distance um from the west edge" : "64 heads and tails, farthest $farthest from the west edge (at most $max_end_distance um)"}]
 
 # ----------------------------------------------------------------------------
 # Verdict

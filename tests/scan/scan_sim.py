@@ -24,7 +24,12 @@ CELL_FILES = [
 ]
 SHIFT_PERIOD_PS = 10000
 TAIL_CYCLES = 200
-BROKEN_CHAINS = (1, 2)
+BROKEN_CHAINS = {"tile": (1, 2), "top": (1, 2, 9, 10)}
+
+# The top registers every tile chain at both ports, in plain flops that
+# take part in the chain as its first and last bits.
+SCAN_END = re.compile(r"\\?(scan_head|scan_tail)\[(\d+)\]")
+END_BITS = 2
 
 
 class CheckError(Exception):
@@ -136,11 +141,12 @@ DRIVER_PINS = {"Y", "QN", "Q", "L", "H", "GCLK", "CON", "SN", "scan_out"}
 
 
 class Tracer:
-    """Follows scan_in[c] through buffers, inverters, SI pins and tile ports."""
+    """Follows scan_in[c] through buffers, inverters, SI pins, tile ports and chain ends."""
 
-    def __init__(self, netlist, tile_lengths_by_chain):
+    def __init__(self, netlist, tile_lengths_by_chain, tile_chains):
         self.netlist = netlist
         self.tile = tile_lengths_by_chain
+        self.tile_chains = tile_chains
         self.loads = {}
         for inst in netlist.instances:
             for pin, bits in inst["pins"].items():
@@ -177,8 +183,11 @@ class Tracer:
             hops.append(("port", self.ports[net], net, 0, 0))
         for inst, pin, index in self.loads.get(net, []):
             master = inst["master"]
+            end = SCAN_END.match(inst["name"])
             if master.startswith("SDFH") and pin == "SI":
                 hops.append(("flop", inst["name"], self.output_net(inst, "QN"), 1, 0))
+            elif master.startswith("DFFHQN") and pin == "D" and end:
+                hops.append((end.group(1), inst["name"], self.output_net(inst, "QN"), 1, 0))
             elif master == "tess_tile" and pin == "scan_in":
                 hops.append(("tile", "%s/%d" % (inst["name"], index),
                              self.output_net(inst, "scan_out", index), self.tile[index], 0))
@@ -193,6 +202,7 @@ class Tracer:
         end = "scan_out[%d]" % chain
         length = inverters = 0
         path = []
+        want = ["scan_head", "tile", "scan_tail"] if chain in self.tile_chains else []
         for _ in range(limit + 2):
             hops = self.next_hops(net)
             if len(hops) > 1:
@@ -204,7 +214,17 @@ class Tracer:
             length += hop_length
             inverters += hop_inverters
             if kind == "port":
+                passed = [hop for hop in path if hop[0] != "flop"]
+                if [hop[0] for hop in passed] != want:
+                    names = ", ".join(hop[1].strip() for hop in passed) or "no head, tile or tail"
+                    return None, "the chain passes %s" % names, path
                 return (length, inverters), None, path
+            if kind in ("scan_head", "scan_tail") and int(SCAN_END.match(name).group(2)) != chain:
+                return None, "chain %d passes %s, of another bit" % (chain, name.strip()), path
+            if kind == "tile":
+                place = re.search(r"g_tile\[(\d+)\]\.u_tile/(\d+)$", name)
+                if not place or 4 * int(place.group(1)) + int(place.group(2)) != chain:
+                    return None, "chain %d passes %s" % (chain, name.strip()), path
             path.append((kind, name))
             if net is None:
                 return None, "%s has no scan output net" % name, path
@@ -315,6 +335,41 @@ def testbench(netlist, chains, cycles):
 # Broken copy
 # ============================================================================
 
+# At the top the database itself is broken and kept as broken.odb, so that
+# the floorplan check can read the same copy. The tail of chain 1 samples
+# chain 2, the heads of chains 9 and 10 trade inputs, and the tail of chain
+# 5 lies 100 um east of its place for the check's scan_ends item.
+BREAK_ENDS = r"""
+set block [ord::get_db_block]
+proc scan_end {block kind bit} {
+  foreach inst [$block getInsts] {
+    if {[string first "$kind\[$bit\]" [string map {\\ {}} [$inst getName]]] == 0} { return $inst }
+  }
+  error "no $kind\[$bit\] flop"
+}
+proc input_net {block kind bit} {
+  return [[[scan_end $block $kind $bit] findITerm D] getNet]
+}
+proc reconnect {block kind bit net} {
+  set pin [[scan_end $block $kind $bit] findITerm D]
+  $pin disconnect
+  $pin connect $net
+  puts "broken copy: $kind\[$bit\] D on [$net getName]"
+}
+
+reconnect $block scan_tail 1 [input_net $block scan_tail 2]
+set head_9  [input_net $block scan_head 9]
+set head_10 [input_net $block scan_head 10]
+reconnect $block scan_head 9 $head_10
+reconnect $block scan_head 10 $head_9
+
+set moved [scan_end $block scan_tail 5]
+lassign [$moved getLocation] x y
+$moved setLocation [expr {$x + 100 * [$block getDbUnitsPerMicron]}] $y
+puts "broken copy: [$moved getName] moved 100 um east"
+write_db BROKEN
+"""
+
 def swap_scan_inputs(netlist, first, second):
     """Exchanges the SI nets of two flops in the netlist text."""
     text = netlist.text
@@ -346,7 +401,8 @@ def main():
     parser.add_argument("--top-report")
     parser.add_argument("--build", required=True)
     parser.add_argument("--threads", type=int, default=2)
-    parser.add_argument("--bad", action="store_true", help="swap the scan inputs of two flops in a copy")
+    parser.add_argument("--bad", action="store_true",
+                        help="break two chains of the tile, or four chains and a tail's place at the top, in a copy")
     parser.add_argument("--rename-dangling", action="store_true",
                         help="rename nets that carry a port's name but not its pin before writing")
     parser.add_argument("--seed", type=int, default=1)
@@ -359,11 +415,14 @@ def main():
     except CheckError as error:
         print("FAIL %s" % error)
     if args.bad:
-        broken = set(BROKEN_CHAINS)
+        broken = set(BROKEN_CHAINS[args.level])
         caught = (bool(results) and all(not results[chain] for chain in broken)
                   and all(results[chain] for chain in results if chain not in broken))
-        print("scan-bad: %s" % ("chains 1 and 2 fail and every other chain passes, as they must"
-                                if caught else "the broken copy is not caught as it must be"))
+        names = [str(chain) for chain in sorted(broken)]
+        names = ", ".join(names[:-1]) + " and " + names[-1]
+        target = "scan-bad" if args.level == "tile" else "scan-ends-bad"
+        print("%s: %s" % (target, "chains %s fail and every other chain passes, as they must" % names
+                                  if caught else "the broken copy is not caught as it must be"))
         print("%d passed, %d failed" % (1 if caught else 0, 0 if caught else 1))
         return 0 if caught else 1
     passed = sum(1 for good in results.values() if good)
@@ -383,10 +442,12 @@ def check(args):
         if not path or not os.path.isfile(path):
             raise CheckError("no chain report at %s" % path)
     tile = tile_lengths(args.tile_report)
+    tile_chains = set()
     if args.level == "tile":
         expected = dict(tile)
     else:
-        expected = {4 * t + c: tile[c] for t in range(8) for c in range(4)}
+        tile_chains = {4 * t + c for t in range(8) for c in range(4)}
+        expected = {chain: tile[chain % 4] + END_BITS for chain in tile_chains}
         expected.update(top_lengths(args.top_report))
 
     # Netlist, from a copy of the database that another run cannot replace
@@ -405,6 +466,8 @@ def check(args):
                       "  $net rename \"[$bterm getName]_dangling\"\n"
                       "  puts \"renamed dangling net [$bterm getName]\"\n"
                       "}\n")
+        if args.bad and args.level == "top":
+            out.write(BREAK_ENDS.replace("BROKEN", os.path.join(build, "broken.odb")))
         out.write("write_verilog %s/netlist.v\n" % build)
         out.write("set terms [open %s/blocks.txt w]\n" % build)
         out.write("foreach lib [[ord::get_db] getLibs] {\n"
@@ -429,15 +492,15 @@ def check(args):
         raise CheckError("netlist has scan_in of width %s, the reports list %d chains" % (scan_width, chains))
 
     # Structural trace
-    tracer = Tracer(netlist, tile)
+    tracer = Tracer(netlist, tile, tile_chains)
     traced = {}
     for chain in range(chains):
         found, problem, path = tracer.trace(chain, max(expected.values()) * 2)
         traced[chain] = (found, problem, path)
 
-    if args.bad:
+    if args.bad and args.level == "tile":
         victims = []
-        for chain in BROKEN_CHAINS:
+        for chain in BROKEN_CHAINS["tile"]:
             flops = [name for kind, name in traced[chain][2] if kind == "flop"]
             if not flops:
                 raise CheckError("chain %d has no traced flop to break" % chain)
@@ -446,7 +509,7 @@ def check(args):
         text = swap_scan_inputs(netlist, by_name[victims[0]], by_name[victims[1]])
         print("broken copy: scan inputs of %s and %s swapped" % tuple(victims))
         netlist = Netlist(text)
-        tracer = Tracer(netlist, tile)
+        tracer = Tracer(netlist, tile, tile_chains)
         for chain in range(chains):
             traced[chain] = tracer.trace(chain, max(expected.values()) * 2)
 
@@ -508,7 +571,9 @@ def check(args):
         observed = outputs[chain]
         want = [str(patterns[chain][t - length] ^ invert) for t in range(length, cycles)]
         early = [value for value in observed[:length] if value not in "xX"]
-        good = observed[length:] == want and not early
+        # A chain that shifts right but cannot be traced, or traces to another
+        # length, fails, because its polarity was then taken on trust.
+        good = observed[length:] == want and not early and bool(found) and found[0] == length
         structure = ("traced %d flops, %d inverters" % (found[0], inverters) if found
                      else "trace: %s" % problem)
         drivers = tracer.port_drivers("scan_out[%d]" % chain)
