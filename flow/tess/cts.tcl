@@ -253,6 +253,14 @@ proc place_chain {chain net_x net_y x y stages} {
 # leaf they were clocked 45 to 85 ps after the registers at SS, which took
 # some 12,000 hold buffers on their inputs.
 set bank_lead 30.0
+
+# With the units fenced (top-route-10) the chains came out 40 to 100 ps
+# later than the wire model gave, and the passes that corrected each choice
+# by the last one's error swung from one candidate to another, up to
+# 844 ps for a 373 ps target. Every chain therefore aims 100 ps early and
+# is chosen once. Tiles are then lifted by the skew trim below, and banks
+# by delay buffers of their own.
+set macro_lead 100.0
 set tile_chains {}
 set index 0
 set bank_index 0
@@ -261,14 +269,14 @@ foreach iterm $detached {
   set is_tile [expr {[[$inst getMaster] getName] eq "tess_tile"}]
   lassign [center [$iterm getBBox]] x y
   if {$is_tile} {
-    set target [expr {$register_mean - $insertion}]
+    set target [expr {$register_mean - $insertion - $macro_lead}]
     set prefix tile
     set number $index
     set early_weight 0.2
     incr index
   } else {
     # Banks are not trimmed afterwards, so early and late cost alike.
-    set target [expr {$register_mean + 20.0 - $bank_lead}]
+    set target [expr {$register_mean + 20.0 - $bank_lead - $macro_lead}]
     set prefix bank
     set number $bank_index
     set early_weight 1.0
@@ -285,8 +293,8 @@ foreach iterm $detached {
   lappend tile_chains [list $chain $iterm $x $y $target 0.0 $early_weight]
 }
 
-# Each pass hooks every tile's chain to its best candidate, then measures
-for {set pass 0} {$pass <= 2} {incr pass} {
+# Every chain is hooked to its best candidate, then measured
+for {set pass 0} {$pass <= 0} {incr pass} {
   set updated {}
   foreach entry $tile_chains {
     lassign $entry chain iterm x y target correction early_weight
@@ -319,6 +327,62 @@ for {set pass 0} {$pass <= 2} {incr pass} {
       [[$iterm getInst] getName] [[$iterm getMTerm] getName] $net_name $arrival $distance $stages $measured $target]
     lappend tile_chains [list $chain $iterm $x $y $target [expr {$measured - $predicted}] $early_weight]
   }
+}
+
+# A chain of buffers ahead of an instance's clock input
+proc insert_delay {inst count master} {
+  upvar #0 trim_count trim_count
+  set block [ord::get_db_block]
+  for {set i 0} {$i < $count} {incr i} {
+    set input [clock_input $inst]
+    if {$input eq "NULL"} { error "trim: [$inst getName] has no clock input" }
+    set upstream [$input getNet]
+    set buffer [odb::dbInst_create $block $master "clkbuf_trim_$trim_count"]
+    set trim_net [odb::dbNet_create $block "clknet_trim_$trim_count"]
+    $trim_net setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $trim_net
+    $input connect $trim_net
+    set location [$inst getLocation]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    set inst $buffer
+    incr trim_count
+  }
+}
+
+# Each bank chain is brought up to its target with delay buffers ahead of
+# its last buffer, in rounds. The trim's names count from here.
+set bank_target [expr {$register_mean + 20.0 - $bank_lead}]
+set trim_count  0
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+global_connect
+detailed_placement
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set added    0
+  set arrivals {}
+  foreach entry $tile_chains {
+    lassign $entry chain iterm
+    if {[[[$iterm getInst] getMaster] getName] ne "fakeregfile_128x64"} continue
+    set pin [tile_clock_pin $iterm]
+    set measured [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]}]
+    lappend arrivals [format %.0f $measured]
+    set count [expr {int(($bank_target - $measured) / 20.0)}]
+    if {$count < 1} continue
+    set last NULL
+    foreach buffer $chain {
+      if {[[$buffer findITerm A] getNet] ne "NULL"} { set last $buffer }
+    }
+    insert_delay $last $count $delay_master
+    incr added $count
+  }
+  puts [format "bank trim round %d: %s ps for %.1f, %d buffers" $round $arrivals $bank_target $added]
+  if {!$added} break
+  global_connect
+  detailed_placement
 }
 
 # Unused chain buffers are removed
@@ -370,28 +434,6 @@ proc leaf_groups {insertion} {
   return $means
 }
 
-# A chain of buffers ahead of an instance's clock input
-proc insert_delay {inst count master} {
-  upvar #0 trim_count trim_count
-  set block [ord::get_db_block]
-  for {set i 0} {$i < $count} {incr i} {
-    set input [clock_input $inst]
-    if {$input eq "NULL"} { error "trim: [$inst getName] has no clock input" }
-    set upstream [$input getNet]
-    set buffer [odb::dbInst_create $block $master "clkbuf_trim_$trim_count"]
-    set trim_net [odb::dbNet_create $block "clknet_trim_$trim_count"]
-    $trim_net setSigType CLOCK
-    $input disconnect
-    [$buffer findITerm A] connect $upstream
-    [$buffer findITerm Y] connect $trim_net
-    $input connect $trim_net
-    set location [$inst getLocation]
-    $buffer setLocation [lindex $location 0] [lindex $location 1]
-    $buffer setPlacementStatus PLACED
-    set inst $buffer
-    incr trim_count
-  }
-}
 
 
 # The latest groups are the gated ones, which the trim cannot make earlier,
@@ -401,7 +443,6 @@ proc insert_delay {inst count master} {
 # and the smaller leaf clusters, from 401 to 449 ps (trial on its placed
 # top). Insertion stays under the specification's 595 ps.
 set trim_target   [expr {$register_mean + 45.0}]
-set trim_count    0
 
 # Gates first: a gate whose latest leaf group is still early is clocked
 # later as a whole, which also gives its enable more time.
