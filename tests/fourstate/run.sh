@@ -42,7 +42,7 @@ if [ "$mode" = bad ]; then
   python3 - rtl/tess_drain.sv "$broken" <<'EDIT' || fail "broken copy not made"
 import re, sys
 text = open(sys.argv[1]).read()
-pattern = r"(u_output_gate \(\s*\.clk\s*\(clk\),\s*\.enable\s*\(buffer_pop) \|\| !rst_n\)"
+pattern = r"(u_output_gate \(\s*\.clk\s*\(clk\),\s*\.enable\s*\([^|()]*) \|\| !rst_n\)"
 text, count = re.subn(pattern, r"\1)", text)
 if count != 1:
     sys.exit("expected one output gate enable, found %d" % count)
