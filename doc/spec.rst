@@ -853,18 +853,44 @@ record port's 523 pins at a 0.096 um pitch, in the order lane 1, lane 3,
 ``rec_ready``, ``rec_valid`` and ``rec_last``, lane 2, lane 0, each lane
 group being ``rec_data[128l+127:128l]`` with its two keep bits.
 
-The slices are planned in the notches of their own tiles. OpenROAD's
+The slices are placed in the notches of their own tiles. OpenROAD's
 placers and ``tapcell`` read a block as its whole box, so the top's flow
 cuts its rows around each tile's L rather than its box, which leaves rows
 in the notch, and reads the tile as a cover cell while cells are placed,
 legalized, checked and filled. The L has no rows, so no cell lands on it.
 Taps and rails reach the notch rows like any others, and the grid keeps
-M1 to M6 off the L. The placer is free to use the notches, and in
-``top-route-6`` 4,659 of the 10,864 named slice cells, and 17,363 cells in
-all, lie in the notches. Fencing each slice into its notch placed all of
-them there, but its global route overflowed by 28,771 in the notches and
-the gaps between them, so the slices are not fenced and the item stays
-open.
+M1 to M6 off the L.
+
+Synthesis keeps the top's units as modules, so every cell carries its
+unit's name, and global placement gives each unit a region along the data
+flow, as the next table shows. The notches are exclusive regions. The
+others keep their own units in but not other cells out, and a buffer that
+a later stage puts inside a region joins it. The arbiter stands between
+the pockets rather than beside the lanes, because its grant register
+feeds the slices of both pockets, whose words then travel east to the
+lanes in the next clock.
+
+.. table:: Top regions
+
+   =================== ============================================= ===========================
+   Unit                Region                                        Kind
+   =================== ============================================= ===========================
+   Slice ``t``         notch of tile ``t``, 36.2 x 54.5 um           exclusive
+   Pocket OR ``p``     spine between the pocket's four notches       inclusive
+   Arbiter             spine between the two pockets                 inclusive
+   Lane ``l``          14 um channel beside bank pair ``l``          inclusive
+   Drain               spine east of the east pocket to the edge     inclusive
+   Distributor, APB    spine west of the west pocket                 inclusive
+   Scan chain ends     spine west of the west pocket                 inclusive
+   =================== ============================================= ===========================
+
+In ``top-route-6`` the slices were fenced while the lane OR trees were
+not, and the first global route overflowed by 28,771 in the notches and
+gaps, because all 4,000 lane wires left the notches for trees at the
+centroid of the spine. With the trees in the pockets, the placed top of
+``top-route-10`` holds every slice cell in its own notch, and a global
+route of it without the clock tree leaves 105 overflows after five of its
+congestion iterations.
 
 The plan gives the top only M7 over a tile. The grid keeps to it, but the
 tile's abstract obstructs only the tile's own shapes on M1 to M6, so top
