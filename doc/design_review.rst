@@ -102,13 +102,17 @@ section 1), each with its record.
                                       passed
    R4    ``top-route-1``              Tile's IR maps from its sign-off run (``make ir-maps``): worst drop 1.68 mV on VDD
                                       and 1.52 mV on VSS, at the stitcher's clock buffers near (56, 70) um
-   R4    --                           Sign-off IR of the routed top at power-virus power: not run, as the top has no
-                                      routed database yet
+   R4    ``ir-hierarchy-1``           Both levels' sign-off IR of ``top-route-9`` added at each tile copy and scaled
+                                      to 1.25 times power-virus power: every copy within 3% (worst 0.79%), the top's
+                                      own cells 2.20% VSS at bank 7
    R5    ``top-route-1``              Global route with no overflow; the worst spine cut carries 2,024 nets through
                                       3,885 horizontal tracks (52.1%), against the review's 1,250 wires through about
                                       1,000 tracks for lanes in the middle of the spine
    R5    ``top-route-2``              Global route after the new clock chains, with M2 and M3 half reserved for pin
                                       access: no overflow; the worst cut carries 2,032 nets on 3,885 tracks (52.3%)
+   R5    ``top-route-10``             Lane words ORed in a pocket stage placed in each pocket, units fenced by data
+                                      flow: the worst cut of the placed top's global route carries 1,275 nets on
+                                      3,885 tracks (32.8%), against 2,108 nets (54.3%) in ``top-route-9``
    R6    ``top-route-1``              Placed tile L at 55.4% of 5,734 um2 of rows against 58% (tile floorplan check);
                                       routed, its 3,467 um2 of cells fill 60.5% of the rows
    R7    ``top-route-1``              ``make fourstate``: no control output unknown after reset in an Icarus four-state

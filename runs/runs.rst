@@ -47,4 +47,10 @@ run did not reach that figure.
    ``top-route-8``      ``62caf19`` top   tree and repair      -104.5 ps --       +8.8 ps (FF)   --       --     --
    ``top-route-9``      ``e3c3d98`` tile  GDS, SIGNOFF PASS    +25.6 ps  0        +9.2 ps (FF)   0        0      3,467 um2
    ``top-route-9``      ``e3c3d98`` top   GDS, sign-off FAIL   -60.4 ps  -0.25 ns +4.7 ps (FF)   0        564    11,373 um2 of cells
+   ``ir-hierarchy-1``   ``4a9a85a`` both  IR sum, 1.25x virus  --        --       --             --       --     --
+   ``top-hotspot-1``    ``8dd3655`` top   attribution          --        --       --             --       --     --
+   ``flat-timing-2``    ``8c8bff0`` both  flat timing, FAIL    -73.1 ps  -0.53 ns +4.7 ps (FF)   --       --     --
+   ``views-1``          ``c969bcc`` both  views, model check   --        --       --             --       --     --
+   ``top-route-10``     ``814cfb7`` top   detailed placement   +3.4 ps   0        --             105 (GR) --     20.9% of 51,507 um2 rows
+   ``top-route-10``     ``c27e43a`` top   tree and repair      -33.8 ps  -0.58 ns +9.5 ps (FF)   510 (GR) --     --
    ==================== =========== ===== ==================== ========= ======== ============== ======== ====== =======================
