@@ -4,7 +4,24 @@
 # ============================================================================
 
 source $::env(TOP_DIR)/load.tcl
-load_corners 9_global_route
+
+# A route that a session can't finish goes on from the database of its last
+# pass, named by TOP_DRT_RESUME (drt_iterN in the passes folder). On a
+# routed database the router's first three passes mend and rip up nothing
+# that is routed, so the route continues rather than starting again: on the
+# tile, a route resumed from its second pass (663 markers) had 572 after
+# one more, where its first pass from the global route had 5,797.
+set passes $::env(TOP_DB)/10_detail_route_passes
+if {[info exists ::env(TOP_DRT_RESUME)] && $::env(TOP_DRT_RESUME) ne ""} {
+  set resume [file rootname [file tail $::env(TOP_DRT_RESUME)]]
+  if {![file exists $passes/$resume.odb]} { error "no pass database $passes/$resume.odb to resume" }
+  load_corners 10_detail_route_passes/$resume
+  puts "detailed route resumes from $resume"
+} else {
+  load_corners 9_global_route
+  file delete -force $passes
+}
+file mkdir $passes
 set_propagated_clock [all_clocks]
 
 if {![grt::have_routes]} { error "9_global_route.odb holds no global routes" }
@@ -21,9 +38,11 @@ if {![grt::have_routes]} { error "9_global_route.odb holds no global routes" }
 #
 # TOP_DRT_END_ITER is the last pass, counted from 0, so 1 gives two
 # passes (the router's default is 64). A pass of the top takes 50 to 105
-# minutes at twelve threads, and the router keeps no database between
-# passes, so a first pass to GDS may stop early.
+# minutes at twelve threads. Each pass leaves its database in the passes
+# folder.
 set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route_debug -snapshot_dir $passes
+set_debug_level DRT snapshot 1
 set end_iter [expr {[info exists ::env(TOP_DRT_END_ITER)] ? $::env(TOP_DRT_END_ITER) : 64}]
 detailed_route \
   -output_drc           $::env(TOP_REPORTS)/route_drc.rpt \
