@@ -6,6 +6,7 @@
 source $::env(TOP_DIR)/load.tcl
 source $::env(TOP_COMMON)/scan_stitch.tcl
 source $::env(TOP_COMMON)/fanout_tree.tcl
+source $::env(TOP_DIR)/broadcast.tcl
 load_stage 5_global_place
 
 proc chain_ports {direction first last} {
@@ -87,6 +88,50 @@ foreach inst $cone {
 }
 puts [format "drain events: %d of %d cells moved to the drain centre (%.1f, %.1f um)" \
   $moved [llength $cone] [expr {double($centre_x) / $far * 100}] [expr {double($centre_y) / $far * 100}]]
+
+# ----------------------------------------------------------------------------
+# Patch broadcast
+# ----------------------------------------------------------------------------
+
+# Each pocket spans its four notches in x and the spine in y.
+set block [ord::get_db_block]
+set spine_bottom 0
+set spine_top [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tess_tile"} continue
+  set box [$inst getBBox]
+  if {[$box yMin] < $spine_top / 2} {
+    set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+  } else {
+    set spine_top [expr {min($spine_top, [$box yMin])}]
+  }
+}
+set notch_of [dict create]
+foreach {name box} [tile_notches] {
+  dict set notch_of [string map {\\ {}} $name] $box
+}
+set pockets {}
+foreach {pocket tiles} {pocket_west {0 1 4 5} pocket_east {2 3 6 7}} {
+  set x0 [[$block getDieArea] xMax]
+  set x1 0
+  foreach t $tiles {
+    lassign [dict get $notch_of "g_tile\[$t\].u_tile"] nx0 ny0 nx1 ny1
+    set x0 [expr {min($x0, $nx0)}]
+    set x1 [expr {max($x1, $nx1)}]
+  }
+  lappend pockets $pocket [list $x0 $spine_bottom $x1 $spine_top]
+}
+
+set broadcast {}
+foreach net [$block getNets] {
+  if {[regexp {^handoff_(data|tag)\\\[[0-9]+\\\]$} [$net getName]]} { lappend broadcast [$net getName] }
+}
+if {[llength $broadcast] != 132} { error "patch broadcast: [llength $broadcast] nets, 132 expected" }
+set made 0
+foreach name $broadcast {
+  incr made [pocket_broadcast $name $pockets BUFx6f_ASAP7_75t_L]
+}
+puts "patch broadcast: $made pocket buffers on [llength $broadcast] nets"
 
 # ----------------------------------------------------------------------------
 # Chains

@@ -115,7 +115,7 @@ $(TOP_DB)/4_grid.odb: $(TOP_DB)/3_scan_swap.odb $(call content,top_grid,$(TOP_DI
 $(TOP_DB)/5_global_place.odb: $(TOP_DB)/4_grid.odb $(call content,top_global_place,$(TOP_DIR)/global_place.tcl)
 	$(call top_stage,global_place,5_global_place)
 
-$(TOP_DB)/6_scan_stitch.odb: $(TOP_DB)/5_global_place.odb $(call content,top_scan_stitch,$(TOP_DIR)/scan_stitch.tcl $(TOP_COMMON)/scan_stitch.tcl $(TOP_COMMON)/fanout_tree.tcl)
+$(TOP_DB)/6_scan_stitch.odb: $(TOP_DB)/5_global_place.odb $(call content,top_scan_stitch,$(TOP_DIR)/scan_stitch.tcl $(TOP_DIR)/broadcast.tcl $(TOP_COMMON)/scan_stitch.tcl $(TOP_COMMON)/fanout_tree.tcl)
 	$(call top_stage,scan_stitch,6_scan_stitch)
 
 $(TOP_DB)/7_place.odb: $(TOP_DB)/6_scan_stitch.odb $(call content,top_place,$(TOP_DIR)/detail_place.tcl $(TOP_DIR)/repair.tcl)
