@@ -128,13 +128,13 @@ groups that the tree clocks up to 100 ps apart (403 to 504 ps), and the
 chains are stitched before the tree is built, so the stitch cannot order
 them by arrival. Hold is therefore not yet down to hundreds of buffers.
 
-4. Global route
-===============
+4. Global route and the patch broadcast
+=======================================
 
-The stage's first route, which may end with overflow, was still in its
-congestion iterations after 12 of 50, at about two minutes each, when
-this record was written. A route of the tree's database capped at five
-iterations (the same judge as in section 2) left 510 overflows:
+The stage's first route, which may end with overflow, ran its congestion
+iterations at about two minutes each and was stopped after 20 of its 50.
+A route of the tree's database capped at five iterations (the same judge
+as in section 2) left 510 overflows:
 
 .. code-block:: text
 
@@ -148,16 +148,51 @@ iterations (the same judge as in section 2) left 510 overflows:
    Total          9377081       2696805           28.76%             7 /  8 / 510
 
 Of its 436 overflowing gcells, 216 are vertical with no capacity at all,
-and the rest lie mostly at x 120 to 140 um and 280 to 300 um, the east
-edges of the two pockets, and along y 217 um over the bodies of tiles 1
-and 2, where nets of tile 3's pins (``in_ready``, ``step_hold``) run
-horizontally on the few tracks that the tiles leave free. Against the
-placed top's 105 overflows, the tree, its 4,749 hold buffers and the
-repair added the rest. Their cause was not found in this run.
+and most lie at x 120 to 140 um and 280 to 300 um, the east edges of the
+two pockets, and along y 217 um over the bodies of tiles 1 and 2. The
+nets there were read from the database. Those along y 217 um are the
+distributor's patch broadcast: repair had strung each of the 132
+``handoff_data`` and ``handoff_tag`` nets through buffers placed in the
+notches, one notch to the next, so their wires ran east and west over the
+tiles' bodies on the few tracks that the tiles leave free:
+
+.. code-block:: text
+
+   net net11451
+      place11450          A            BUFx2_ASAP7_75t_L        211.2   221.9
+      g_tile\[1\].u_tile in_data[19]  tess_tile                 88.4   169.3
+      place11451          Y            BUFx2_ASAP7_75t_L         88.1   213.3
+
+The scan stitch stage now takes those buffers up and gives each bit one
+buffer in the spine of each pocket, which drives that pocket's four tiles
+and slices (commit ``795af29``). The stages from the stitch on ran again
+in a scratch database folder at four threads. On the placed top:
+
+.. table:: Placed top before and after the pocket broadcast
+
+   =============================================== ============ ============
+   Figure                                          Before       After
+   =============================================== ============ ============
+   Wire length added by legalisation               24%          6%
+   Overflow, five-iteration global route           105          5
+   Setup at SS, ideal clocks, global-route wires   -168.5 ps    -78.5 ps
+   Worst spine cut, share of its tracks            32.8%        31.8%
+   =============================================== ============ ============
+
+Its tree stage ended with 5,544 hold buffers and setup at -272.9 ps at SS,
+although the setup repair before the hold repair had ended at -29.7 ps.
+The worst paths run from slice 7's queue selects and entries into the
+arbiter's grant logic (``u_arbiter.lane_valid[1]``), about 100 um west,
+through about 750 ps of the arbiter's logic. Why they lost some 240 ps
+between the two repairs was not found.
 
 5. Not run
 ==========
 
-The detailed route, fill, final, ECO, views and sign-off of this top have
-not run. Flat timing, the scan simulation of the routed top, the IR of
+The whole global route stage of the new placement (with the pocket
+broadcast) was still in its first route's congestion iterations (13 of 50
+after 25 minutes) when this record was written, and its result is not
+recorded here. The detailed route, fill, final, ECO, views and sign-off of
+this top have not run, because the global route is not yet free of
+overflow and timing is not nearly met. Flat timing, the scan simulation of the routed top, the IR of
 the new top and the top's floorplan check after the tree were not run.
