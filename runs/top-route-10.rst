@@ -196,3 +196,10 @@ recorded here. The detailed route, fill, final, ECO, views and sign-off of
 this top have not run, because the global route is not yet free of
 overflow and timing is not nearly met. Flat timing, the scan simulation of the routed top, the IR of
 the new top and the top's floorplan check after the tree were not run.
+
+6. CI
+=====
+
+``bash .ci/run`` in a fresh clone of commit ``1b459f2``, with an empty
+home and build folder, passed 16 of 16 checks, among them the top's
+synthesis with the kept units and its early sign-off run.
