@@ -50,60 +50,6 @@ puts [format "ECO: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and capacitance 
   $setup_worst $hold_worst $electrical [llength $bare_ports] [expr {$repair ? "repairing" : "nothing to repair"}]]
 
 # ----------------------------------------------------------------------------
-# Route with recovery from a pin without access
-# ----------------------------------------------------------------------------
-
-# In top-route-7's ECO the route stopped in its second pass, 154 minutes
-# in, on a pin that the ECO had not touched:
-#   [ERROR DRT-1231] Pin <instance>/SE does not have access point
-# The router's Tcl error carries only the message's number, and names the
-# pin only in the log, so the stage reads the pin from its own log (the
-# file that the make rule writes, TOP_ECO_LOG), takes up the wires of
-# every net on the pin's cell, and routes again, at most three times.
-# Any other error, a log without the line or a cell that the block does
-# not hold stops the stage.
-proc top_access_instance {block log} {
-  if {![file readable $log]} { error "ECO route: DRT-1231, and the stage log $log cannot be read" }
-  set channel [open $log r]
-  set text [read $channel]
-  close $channel
-  set matches [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {[llength $matches] == 0} { error "ECO route: DRT-1231, but $log names no pin" }
-  set pin [lindex $matches end]
-  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-  foreach candidate [list $name [string map {\\ {}} $name]] {
-    set inst [$block findInst $candidate]
-    if {$inst ne "NULL"} { return $inst }
-  }
-  error "ECO route: DRT-1231 on $pin, whose cell the block does not hold"
-}
-
-proc top_eco_route {block end_iter} {
-  set log [expr {[info exists ::env(TOP_ECO_LOG)] ? $::env(TOP_ECO_LOG) : ""}]
-  for {set try 1} {$try <= 3} {incr try} {
-    set failed [catch {
-      detailed_route \
-        -output_drc      $::env(TOP_REPORTS)/eco_drc.rpt \
-        -droute_end_iter $end_iter \
-        -verbose         1
-    } message]
-    if {!$failed} { return }
-    if {![string match *DRT-1231* $message]} { error "ECO route stopped: $message" }
-    set inst [top_access_instance $block $log]
-    set nets 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      incr nets
-    }
-    puts "ECO: DRT-1231 on [$inst getName], try $try: wires of its $nets nets taken up, routing again"
-  }
-  error "ECO route: DRT-1231 still after three tries"
-}
-
-# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -177,48 +123,19 @@ if {$repair} {
   # detailed route, which reports what it cannot mend.
   global_route -end_incremental -verbose -allow_congestion -congestion_iterations 10 \
     -congestion_report_file $::env(TOP_REPORTS)/congestion_eco.rpt
-  # The pass cap and the leave to carry markers on are those of the
-  # detailed route (detail_route.tcl): on a route that already holds
-  # markers, the ECO's route cannot end clean either.
-  set end_iter [expr {[info exists ::env(TOP_DRT_END_ITER)] ? $::env(TOP_DRT_END_ITER) : 64}]
-  top_eco_route $block $end_iter
-  set markers [detailed_route_num_drvs]
-  set allow [expr {[info exists ::env(TOP_DRT_ALLOW_MARKERS)] && $::env(TOP_DRT_ALLOW_MARKERS) eq "1"}]
-  if {![design_is_routed -verbose] || ($markers > 0 && !$allow)} {
-    save_stage 13_eco_failed
-    error "ECO route left $markers markers or open nets"
-  }
-  if {$markers > 0} {
-    puts "WARNING: ECO route left $markers markers (TOP_DRT_ALLOW_MARKERS=1); see eco_drc.rpt"
-  }
-
-  set fillers {}
-  foreach vt {L R SL} {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-  }
-  filler_placement $fillers
-  check_placement -verbose
-  global_connect
-  require_supplies
 }
 
 # ----------------------------------------------------------------------------
-# Final database
+# Hand-over to the route session
 # ----------------------------------------------------------------------------
 
-# The database and DEF are written before any extraction, and the GDS is
-# streamed from the DEF after this session.
-write_db      $final/tess.odb
-write_def     $final/tess.def
-write_verilog $final/tess.v
-save_stage 13_eco
-
-if {$repair} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $final/tess.spef
-  read_spef -corner slow $final/tess.spef
-  read_spef -corner fast $final/tess.spef
-}
-report_corners $::env(TOP_REPORTS)/eco_after.rpt "ECO, after"
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# The route runs in a session of its own (eco_route.tcl). In top-route-12
+# the router met DRT-1231 in its first pass and was called again in this
+# session, and its markers then stuck at 3,930 for 58 passes, with VDD and
+# VSS shorts and nets of cells that the ECO had not moved among them. The
+# cause was not found. A session of its own reads only the database, as
+# the main route does, and can resume from a pass.
+set flag [open $::env(TOP_DB)/13_eco_placed.repair w]
+puts $flag [expr {$repair ? 1 : 0}]
+close $flag
+save_stage 13_eco_placed
