@@ -141,7 +141,7 @@ DRIVER_PINS = {"Y", "QN", "Q", "L", "H", "GCLK", "CON", "SN", "scan_out"}
 
 
 class Tracer:
-    """Follows scan_in[c] through buffers, inverters, SI pins, tile ports and chain ends."""
+    """Follows scan_in[c] through buffers, HB delay cells, inverters, SI pins, tile ports and chain ends."""
 
     def __init__(self, netlist, tile_lengths_by_chain, tile_chains):
         self.netlist = netlist
@@ -191,7 +191,7 @@ class Tracer:
             elif master == "tess_tile" and pin == "scan_in":
                 hops.append(("tile", "%s/%d" % (inst["name"], index),
                              self.output_net(inst, "scan_out", index), self.tile[index], 0))
-            elif depth < 16 and (master.startswith("BUF") or master.startswith("INV")) and pin == "A":
+            elif depth < 16 and master.startswith(("BUF", "INV", "HB")) and pin == "A":
                 inverter = 1 if master.startswith("INV") else 0
                 for kind, name, after, length, inverters in self.next_hops(self.output_net(inst, "Y"), depth + 1):
                     hops.append((kind, name, after, length, inverters + inverter))
