@@ -22,6 +22,7 @@ report_corners $::env(TOP_REPORTS)/eco_before.rpt "ECO, before"
 # A larger hold margin from the environment forces a round, to exercise
 # the stage.
 set hold_margin [expr {[info exists ::env(TOP_ECO_HOLD_MARGIN)] ? $::env(TOP_ECO_HOLD_MARGIN) : 4.0}]
+set setup_margin 15.0
 set setup_worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
 set hold_worst  1e30
 foreach corner {slow fast} {
@@ -45,9 +46,60 @@ foreach bterm [$block getBTerms] {
   if {[llength [$net getITerms]] > 1} { lappend bare_ports $bterm }
 }
 
-set repair [expr {$setup_worst < 0 || $hold_worst < $hold_margin || $electrical > 0 || [llength $bare_ports] > 0}]
+set repair [expr {$setup_worst < $setup_margin || $hold_worst < $hold_margin || $electrical > 0 || [llength $bare_ports] > 0}]
 puts [format "ECO: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and capacitance misses, %d bare output ports, %s" \
   $setup_worst $hold_worst $electrical [llength $bare_ports] [expr {$repair ? "repairing" : "nothing to repair"}]]
+
+# repair_timing -hold can leave endpoints that it does not touch
+# (RSZ-0064): in top-route-12's ECO, scan_in[32] into a slice register's
+# SI kept -15.6 ps at FF through two ECO runs, on a path of one buffer
+# from the port. Each endpoint still under the margin at either corner
+# gets an HB2xp67 delay cell ahead of its pin, one a round, while its
+# setup slack stays over 60 ps. The cells are placed at the pin and
+# legalised with the rest. Returns the number of cells added.
+proc top_hold_delay_cells {margin rounds} {
+  set cell [lindex [get_lib_cells HB2xp67_ASAP7_75t_L] 0]
+  if {$cell eq ""} { error "no HB2xp67_ASAP7_75t_L in the libraries" }
+  unset_dont_use $cell
+  set setup_floor 60.0
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # The path ends are read out first: a slack query or an insertion
+    # frees them.
+    set found {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 1000 \
+                   -endpoint_path_count 1 -slack_max $margin] {
+      lappend found [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+    }
+    set done 0
+    foreach entry $found {
+      lassign $entry name hold
+      if {[llength [get_ports -quiet $name]]} {
+        puts [format "hold delay cell: output port %s at %.1f ps left" $name $hold]
+        continue
+      }
+      set setup [get_property [get_pins $name] slack_max]
+      if {$setup < $setup_floor} {
+        puts [format "hold delay cell: %s at %.1f ps left, setup slack %.1f ps" $name $hold $setup]
+        continue
+      }
+      set pin [get_pins $name]
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set origin [$inst getLocation]
+      set x [expr {double([lindex $origin 0]) / $dbu}]
+      set y [expr {double([lindex $origin 1]) / $dbu}]
+      insert_buffer -buffer_cell $cell -load_pins [list $name] \
+        -location [list $x $y] -buffer_name eco_hold_${round}_$done -net_name eco_hold_net_${round}_$done
+      incr done
+    }
+    puts "hold delay cells, round $round: $done added"
+    incr added $done
+    if {$done == 0} break
+  }
+  set_dont_use $cell
+  return $added
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -92,10 +144,26 @@ if {$repair} {
   if {$electrical > 0 || [llength $bare_ports] > 0} {
     top_repair_design -slew_margin 15 -cap_margin 10
   }
-  if {$setup_worst < 0} {
-    repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
+  # New and resized cells' nets have no extracted wires in this session
+  # (EST-0027), so the resizer's slack is optimistic: in top-route-12 its
+  # own estimate ended at +0.6 ps and the routed, extracted top read
+  # -10.2 ps. It repairs to a setup margin of 15 ps.
+  if {$setup_worst < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
   }
   top_repair_hold $hold_margin
+  puts "ECO: [top_hold_delay_cells $hold_margin 3] hold delay cells where hold repair left endpoints"
+  # The functional SDC holds scan_en low, so no stage sees hold from
+  # scan_en, which shift mode times: top-route-12's sign-off found it
+  # 25.7 ps short at FF into the distributor's word registers, whose
+  # clock follows the word gate and arrives 60 ps after the port's
+  # reference. With scan_en free and its setup paths set aside (shift mode
+  # gives them 10 ns, and functional mode holds the pin constant), its
+  # hold misses get delay cells too. The route session reads the SDC
+  # again.
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  puts "ECO: [top_hold_delay_cells $hold_margin 6] hold delay cells with scan_en free"
   top_legalize
   check_placement -verbose
 
