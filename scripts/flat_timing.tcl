@@ -148,9 +148,14 @@ proc flat_run {} {
   # Parasitics
   # ------------------------------------------------------------------------
 
-  # The SPEF's own divider is used while it is read: sign-off writes '|'
-  # when the flat layout's names hold a slash. A name that is not found
-  # means a SPEF of another netlist. Other warnings are listed.
+  # Sign-off writes the divider '|' when the flat layout's names hold a
+  # slash, as the top's do since its units keep their names
+  # (u_apb_regs/net11439). The netlist reader stores such a name with the
+  # slash escaped, and a SPEF read with '|' names it unescaped, so that in
+  # top-route-12 all 376,771 names of the top's SPEF went unfound. Such a
+  # SPEF is read from a copy beside the report with the divider '/' and
+  # each slash in its name map escaped. A name that is not found means a
+  # SPEF of another netlist. Other warnings are listed.
   proc read_parasitics {file instance} {
     set channel [open $file]
     set divider /
@@ -159,6 +164,15 @@ proc flat_run {} {
       if {[string match "\*D_NET*" $text]} break
     }
     close $channel
+    if {$divider ne "/"} {
+      set copy [file join [file dirname $::report_file] [file tail $file].escaped]
+      if {[catch {exec sed -E -e {s#^\*DIVIDER .*#*DIVIDER /#} -e {/^\*[0-9]+ /s#/#\\/#g} $file > $copy} message]} {
+        error "SPEF $file: the copy with escaped names could not be written: $message"
+      }
+      line "  SPEF $file has the divider '$divider' and was read from a copy with '/' and its slashes escaped"
+      set file $copy
+      set divider /
+    }
     sta::set_path_divider $divider
     sta::redirect_string_begin
     if {$instance eq ""} {
