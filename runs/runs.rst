@@ -61,4 +61,5 @@ run did not reach that figure.
    ``top-route-12``     ``187d303`` top   tree and repair      +7.4 ps   0        -6.6 ps (FF)   --       --     --
    ``top-route-12``     ``187d303`` top   global route         -13.6 ps  -0.21 ns -21.6 ps (FF)  0        --     --
    ``top-route-12``     ``187d303`` top   final, extracted     -72.5 ps  -3.30 ns -19.9 ps (FF)  0        0 DRT  --
+   ``top-route-12``     ``e919233`` top   GDS, sign-off FAIL   +4.6 ps   0        -25.7 ps (FF)  0        0      11,467 um2 of cells
    ==================== =========== ===== ==================== ========= ======== ============== ======== ====== =======================
