@@ -219,11 +219,56 @@ Commit ``45432d5`` makes the ECO repair setup to a 15 ps margin, since its
 new cells' nets have no extracted wires in its session (its estimate said
 +0.6 ps where the routed top read -10.2 ps), puts HB2xp67 delay cells at
 endpoints that hold repair leaves, and repairs hold from ``scan_en`` with
-the pin free and its setup paths set aside. It runs in a build folder of
-its own (``/var/cache/tess-p2``, the same stages to the final one). Its
-repair reached +11.5 ps of setup by its estimate with 4 endpoints under
-the margin, added 3 delay cells on the scan input and 16 on ``scan_en``'s
-paths (8 endpoints, two rounds), and took up 1,922 nets.
+the pin free and its setup paths set aside. It ran in a build folder of
+its own (``/var/cache/tess-p2``, a copy of this run's stages to the final
+one) at eight threads:
+
+.. code-block:: text
+
+   make top-eco BUILD=/var/cache/tess-p2 THREADS=8
+
+Its repair reached +11.5 ps of setup by its estimate with 4 endpoints
+under the margin, added 3 delay cells on the scan input and 16 on
+``scan_en``'s paths (8 endpoints, two rounds), and took up 1,922 nets.
+The first route session met DRT-1231 on the same pin again; the second
+routed clean in six passes (5,774, 675, 560, 6, 5, 0) in 80 minutes at
+eight threads. On its own extraction:
+
+.. code-block:: text
+
+   ECO, after
+   slow  setup WNS   -24.8 ps  TNS    -1341.1 ps  hold WNS    17.9 ps  TNS        0.0 ps
+   fast  setup WNS   116.0 ps  TNS        0.0 ps  hold WNS     0.4 ps  TNS        0.0 ps
+
+The worst setup paths are again ``rec_ready`` into the drain's record
+registers, through an AND3x1, a BUFx12 with 44 loads and a BUFx16f with 81,
+whose last stage takes 127 ps. The resizer reported ``makeBufferedNet
+failed`` on that tree's drivers.
+
+The views and the top's sign-off run (``signoff run signoff/tess.toml -j
+12``, 62 minutes) followed. Against section 6:
+
+* Hold from the scan ports passes in both modes at every corner.
+* Setup at SS in func misses by 7.0 ps on ``rec_ready`` into the drain's
+  record registers, 26 endpoints, 94 ps in all.
+* Hold at FF misses by 0.6 ps on two paths inside tile 3's slice, from its
+  queue entries into ``entry_head[2]`` and ``entry_head[7]``.
+* Clock slew at TT is 75.3 ps on 30 of 15,021 pins (the worst
+  ``g_tile[7].u_slice.g_fifo_row[4].even_entry[111]``).
+* LVS, DRC, IR, electrical, crossings and the rest pass as before; the
+  ``tool:`` rows for placement and macros stand (312,643 overlaps).
+* The rebuilt check failed on the committed Liberty views, which
+  commit ``37358dc`` then replaced with this run's.
+
+On this database the floorplan check (``slice_notches`` 37,367 of 37,367)
+and the scan check (40 of 40 chains) pass. Flat timing and the IR sum were
+not run on it.
+
+The drain's enable tree is the next cause to remove: ``rec_ready`` reaches
+the record registers through one chain of buffers, and each ECO that
+touches it leaves setup between -7 and -25 ps. A buffer tree built by
+placement, as the patch broadcast has (``broadcast.tcl``), is the fix to
+judge at global route.
 
 9. CI
 =====
