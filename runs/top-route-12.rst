@@ -261,8 +261,20 @@ The views and the top's sign-off run (``signoff run signoff/tess.toml -j
   commit ``37358dc`` then replaced with this run's.
 
 On this database the floorplan check (``slice_notches`` 37,367 of 37,367)
-and the scan check (40 of 40 chains) pass. Flat timing and the IR sum were
-not run on it.
+and the scan check (40 of 40 chains) pass. Flat timing on its sign-off
+netlists and parasitics (``make flat-timing``):
+
+.. code-block:: text
+
+   Run           Setup WNS    Setup TNS   Hold WNS     Hold TNS  Insertion     Skew
+   func_FF          0.1160       0.0000    -0.0026      -0.0158     0.3032   0.0813
+   func_SS         -0.0226      -1.0778     0.0267       0.0000     0.4687   0.1417
+   shift_FF         0.8055       0.0000    -0.0026      -0.0158     0.3032   0.0813
+   shift_SS         0.7145       0.0000     0.0179       0.0000     0.4687   0.1417
+
+The scan-port hold of section 7 is gone; setup at SS on ``rec_ready`` into
+the drain is 14.8 ps worse than after the first ECO, and skew is
+unchanged at 141.7 ps. The IR sum was not run on this database.
 
 The drain's enable tree is the next cause to remove: ``rec_ready`` reaches
 the record registers through one chain of buffers, and each ECO that
