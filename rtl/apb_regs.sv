@@ -153,11 +153,17 @@ module apb_regs (
   end
 
   // Response
+  // The response is loaded only in a clock in which the acknowledge toggle
+  // changes, so it is stable from the toggle's change until the pclk end
+  // has captured it, in the crossing reset too. A request that the reset
+  // ends is answered with an error.
   always_ff @(posedge clk) begin
     if (crossing_reset) begin
       acknowledge_toggle <= request_sync;
-      response_error     <= 1'b1;
-      response_rdata     <= '0;
+      if (request_sync != acknowledge_toggle) begin
+        response_error <= 1'b1;
+        response_rdata <= '0;
+      end
     end else if (perform) begin
       acknowledge_toggle <= request_sync;
       response_error     <= !mapped;

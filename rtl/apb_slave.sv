@@ -69,11 +69,16 @@ module apb_slave (
 
   // The request toggle is cleared only once the clk end has acknowledged
   // the flag, and the flag falls a clock later, so the clk end is still in
-  // reset when the cleared toggle reaches it and never performs it.
+  // reset when the cleared toggle reaches it and never performs it. The
+  // toggle has no reset, so the flag's clear reads a reset register that
+  // records the toggle's clear rather than the toggle itself, and stays
+  // known in a four-state simulation.
+  logic toggle_cleared;
+
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
       bus_flag <= 1'b1;
-    end else if (core_acknowledge_sync && !request_toggle) begin
+    end else if (core_acknowledge_sync && toggle_cleared) begin
       bus_flag <= 1'b0;
     end
   end
@@ -105,12 +110,14 @@ module apb_slave (
       ready_register <= 1'b0;
       apb_slverr     <= 1'b0;
       apb_rdata      <= '0;
+      toggle_cleared <= 1'b0;
     end else begin
       ready_register <= 1'b0;
       if (crossing_reset) begin
         busy <= 1'b0;
         if (core_acknowledge_sync) begin
           request_toggle <= 1'b0;
+          toggle_cleared <= 1'b1;
         end
         if (access) begin
           ready_register <= 1'b1;

@@ -436,6 +436,13 @@ module tess_drain
   // holds a copy that moves with the drain's own register.
   assign head_tag_next = advance ? next_head : head_tag;
 
+  // The next head is available once it is live and has a row written, as
+  // its counters are loaded at the advance below
+  logic next_available;
+
+  assign next_available = next_busy && !next_culled
+                       && (written[next_head] != '0 || next_writes != '0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_tag        <= '0;
@@ -467,8 +474,18 @@ module tess_drain
         head_live       <= stay_busy && !stay_culled;
         release_culled  <= stay_busy && stay_culled;
       end
-      head_caught_up  <= !available;
-      drain_backlog   <= available && !room;
+      // The slices read both flags as the state of the head in the clock
+      // after this edge, so in a clock in which the head moves they are
+      // taken from the new head: a culled head that leaves is never
+      // available, and its flags would let a new head's tile run ahead of
+      // rows that are written and not yet read.
+      if (advance) begin
+        head_caught_up <= !next_available;
+        drain_backlog  <= next_available && !room;
+      end else begin
+        head_caught_up <= !available;
+        drain_backlog  <= available && !room;
+      end
       culled_release_valid <= release_culled;
     end
   end
