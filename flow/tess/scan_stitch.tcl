@@ -167,6 +167,87 @@ puts "chain 39: $pclk_lengths"
 set_routing_layers -signal M2-M7 -clock M2-M7
 puts "scan_en tree: [fanout_tree -net scan_en] buffers"
 
+# ----------------------------------------------------------------------------
+# Record enable
+# ----------------------------------------------------------------------------
+
+# rec_ready selects between the next beat and the held one in every bit of
+# the drain's output register, through two enables (load and hold) two
+# gates behind the port. Repair strung them as chains: after top-route-12's
+# ECO one ran from an AND3x1 through a BUFx12 with 44 loads and a BUFx16f
+# with 81, and the muxes at its end took 127 ps on its slew, leaving
+# rec_ready -7.0 ps at SS into rec_data. Every output within two gates of
+# the port that has over 100 loads behind buffers gets a placed tree, as
+# scan_en does.
+proc buffered_loads {net} {
+  set loads {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+set enables {}
+set level [list [[$block findBTerm rec_ready] getNet]]
+for {set depth 0} {$depth < 2} {incr depth} {
+  set next {}
+  foreach net $level {
+    foreach iterm [buffered_loads $net] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set count [llength [buffered_loads [$output getNet]]]
+        if {$count > 100} { dict set enables [[$output getNet] getName] $count }
+        lappend next [$output getNet]
+      }
+    }
+  }
+  set level $next
+}
+if {[dict size $enables] == 0} { error "record enable: no output near rec_ready has over 100 loads" }
+# The trees are fanout_tree's, with the root placed by the driving gate's
+# box, which fanout_tree reads only for a port.
+dict for {name count} $enables {
+  set buffers {}
+  set pending [list [$block findNet $name]]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      lappend buffers [get_cells [$inst getName]]
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+  if {[llength $buffers]} { remove_buffers {*}$buffers }
+
+  set sinks  [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+  set leaves [fanout_tree_level $name $sinks 8.0 BUFx4_ASAP7_75t_L "${name}_leaf"]
+  set trunks [fanout_tree_level $name $leaves 32.0 BUFx12f_ASAP7_75t_L "${name}_trunk"]
+  set driver NULL
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getBBox] }
+  }
+  if {$driver eq "NULL"} { error "record enable: $name has no driving gate" }
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $name -load_pins $trunks \
+    -location [list [expr {([$driver xMin] + [$driver xMax]) / 2.0 / $dbu}] [expr {([$driver yMin] + [$driver yMax]) / 2.0 / $dbu}]] \
+    -buffer_name "${name}_root" -net_name "${name}_root_net"
+  puts [format "record enable %s: %d loads, %d buffers removed, %d leaves and %d trunks" \
+    $name $count [llength $buffers] [llength $leaves] [llength $trunks]]
+}
+
 set record [open $::env(TOP_REPORTS)/scan_chains.txt w]
 set chain 32
 foreach length [concat $clk_lengths $pclk_lengths] {
