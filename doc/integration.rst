@@ -126,6 +126,10 @@ given below.
    ``pclk`` 5 ns          10 ns         APB slave
    ======== ============= ============= ======================
 
+``presetn`` may fall during an APB access only while ``clk`` runs at least
+1.6 times as fast as ``pclk``. Either clock may stop while the other runs,
+and an APB access then waits until ``clk`` runs.
+
 4.2 Clock latency
 -----------------
 
@@ -182,9 +186,14 @@ may be asserted at any time, without a clock, and is released through a
 two-flop synchronizer and two further flops inside the unit. The internal
 reset rises at the second clock edge after the pin falls and falls at the
 fourth edge after it rises, or the fifth when the pin rises within the
-first flop's recovery window. The clocks must run for at least five
-cycles of each domain after a reset pin rises before the first transfer is
-expected. The effect of each reset alone is given below.
+first flop's recovery window. ``clk`` must run for at least five cycles
+after ``rst_n`` rises before the first transfer on the patch and record
+ports is expected. With both clocks at their rated periods, an APB access
+is performed normally when its setup phase starts at or after the tenth
+``pclk`` edge after ``presetn`` rises, or the eighth after ``rst_n``
+rises. These figures hold for a pulse shorter than a cycle and with
+metastability counted at every synchronizer. An access that starts earlier
+may end with ``apb_slverr``. The effect of each reset alone is given below.
 
 .. table:: Resets
 
@@ -193,8 +202,8 @@ expected. The effect of each reset alone is given below.
    ============ ==========================================================================
    ``rst_n``    Clears every ``clk`` register, the tiles, queue, configuration registers
                 and counters. Patches in flight are lost and the next patch gets tag 0.
-                An APB access that is pending or issued during the reset ends with
-                ``apb_slverr`` and is not performed.
+                An APB access whose request reaches the ``clk`` end before the internal
+                reset rises is performed, and later ones end with ``apb_slverr``.
    ``presetn``  Clears the APB slave and the crossing. Registers and counters keep their
                 values and patches keep flowing. A pending access is performed only if its
                 request had already reached the ``clk`` end.

@@ -104,7 +104,7 @@ count only while ``CONTROL.count_enable`` is set.
    ========= ============= ====== ============ ==================================================
    0x000     ``ID``        RO     0x5445_0100  unit identifier
    0x004     ``CONTROL``   RW     0x0000_0001  bit 0 ``count_enable``; other bits read zero
-   0x008     ``STATUS``    RO     0x0000_0000  bits 7:0 tiles holding a patch, bits 12:8 patches in flight (0 to 16)
+   0x008     ``STATUS``    RO     0x0000_0000  bits 7:0 with bit ``t`` set from the hand-off of a patch to tile ``t`` until the tile has sent its last step, bits 12:8 patches in flight (0 to 16)
    0x010     ``PATCHES``   RW     0            patches taken on the patch port
    0x014     ``CULLED``    RW     0            patches culled
    0x018     ``POINTS``    RW     0            point records taken on the record port
@@ -127,15 +127,15 @@ register or resource.
    ============================================== =============================================================
    Case                                           Outcome
    ============================================== =============================================================
-   APB write to a counter in the cycle it counts  The written value is loaded; that cycle's count is lost
+   APB write to a counter in the cycle it counts  The written bytes are loaded and the others keep the value before the count; that cycle's count is lost, also when no strobe is set
    APB read of a counter in the cycle it counts   The value before the count is returned
-   APB access during ``rst_n`` or its handshake   Completes with ``apb_slverr``; not performed
+   APB access during ``rst_n`` or its handshake   An access whose request reaches the ``clk`` end before the internal reset rises is performed, and answered normally if its acknowledge reaches the ``pclk`` end a cycle ahead of the reset handshake, else with ``apb_slverr``; later ones end with ``apb_slverr`` and are not performed
    APB access pending when ``presetn`` falls      Performed only if its request reached ``clk`` before the crossing's reset; no response
-   APB access in the first cycle after a reset    Performed normally once both ends of the crossing are out of reset; until then ``apb_slverr``
+   APB access in the first cycle after a reset    Performed normally when its setup phase starts at or after the tenth ``pclk`` edge after ``presetn`` rises, or the eighth after ``rst_n`` rises, at the rated clock periods; an earlier one may end with ``apb_slverr``
    ``rec_ready`` low in mid-patch                 The beat holds; later records of the patch wait in the queue
    Culled patch at the head                       Released in the next clock, without a beat; the next patch's beats follow
    Two lanes write one bank                       Cannot occur: lane ``l`` writes only banks ``2l`` and ``2l+1``
    Two slices request one lane                    The head patch's slice wins, then the larger ``left``, then round-robin
    Patch arrives with all sixteen tags in use     ``patch_ready`` stays low until the oldest patch has drained
-   ``rst_n`` falls with a patch or beat pending   Taken only at an edge before the internal reset rises; lost with the reset
+   ``rst_n`` falls with a patch or beat pending   Taken at the first or second edge after the pin falls at the latest; lost with the reset
    ============================================== =============================================================

@@ -574,6 +574,10 @@ macros, whose Liberty view is typical only.
 
 Setup is signed off at SS (0.63 V, 100 C), and hold at SS and FF.
 
+``presetn`` may fall during an APB access only while ``clk`` runs at least
+1.6 times as fast as ``pclk``. Either clock may stop while the other runs,
+and an APB access then waits until ``clk`` runs.
+
 6.2 Port budgets
 ----------------
 
@@ -645,9 +649,11 @@ once at its port.
    ============ ========================================================================
    ``rst_n``    Clears every ``clk`` register: tiles, slices, lanes, queue control, drain,
                 configuration registers and counters. Patches in flight are lost and the
-                next patch gets tag 0. An APB access that is pending, or that is issued
-                while the internal reset or the crossing's reset handshake lasts, ends
-                with ``apb_slverr`` and is not performed.
+                next patch gets tag 0. An APB access whose request reaches the ``clk``
+                end before the internal reset rises is performed. It is answered
+                normally if its acknowledge reaches the ``pclk`` end a cycle ahead of
+                the reset handshake, and with ``apb_slverr`` otherwise. Later accesses
+                end with ``apb_slverr`` and are not performed.
    ``presetn``  Clears the APB slave and the crossing. Registers and counters keep their
                 values and patches keep flowing. A pending access is performed only
                 if its request toggle had already reached the ``clk`` end.
@@ -948,12 +954,16 @@ the nearest VDD column lay 45 um from the banks. The grid layers of the top are 
 The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias
 0.114 um, which the kit's rules need.
 
-Power for IR analysis comes from the testbench's ``power_virus`` run. The
-top's own logic takes the window of the fitting patches, in which all eight
-tiles work on fractional-even patches with random factors, every lane is
-granted and ``rec_ready`` stays high. Each tile copy takes its busiest
-sustained window, in which a factor-63.5 quad is the head patch and its tile
-works at full rate. Each queue macro draws 3 mW.
+Power for IR analysis comes from the testbench's ``power_virus`` run. Its
+first 512 patches are fitting patches, fractional-even quads and triangles
+whose factors are drawn from 2.0 to 8.0 without whole numbers, each patch
+drawn again while it has more than 64 steps. The top's own logic takes the
+window of these patches, from the first beat of the first to the last beat
+of the 512th, in which all eight tiles work and ``rec_ready`` stays high.
+The lanes granted are the steps delivered on the record port in that
+window, over four a clock. Each tile copy takes its busiest sustained
+window, in which a factor-63.5 quad is the head patch and its tile works at
+full rate. Each queue macro draws 3 mW.
 
 The top's first IR run, ``top-ir-early-1``, solved the placed top before
 routing with this power map, the top's own cells taking a vectorless

@@ -105,10 +105,13 @@ reason = "request and acknowledge toggles and the reset handshake flags, each in
 # The clk end samples the held request every clock and uses it only once
 # the synchronized toggle has changed, two or more clocks after the last
 # change of the held registers, so no enable follows from the synchronizer.
+# Under presetn the registers follow the bus again two pclk cycles after
+# the access started, which the clock limit of the specification's
+# section 6.1 covers.
 [[crossing]]
 scheme = "other"
 from   = ["u_apb_slave.held_write", "u_apb_slave.held_address", "u_apb_slave.held_wdata", "u_apb_slave.held_strb"]
-reason = "held from the request toggle until the acknowledge returns, and read at the clk end only after the synchronized toggle has changed"
+reason = "held from the request toggle until the acknowledge returns, and read at the clk end only after the synchronized toggle has changed. If presetn falls during an access, the request is held for only two pclk cycles, which covers the read only under the specification's limit of clk at least 1.6 times as fast as pclk (section 6.1)"
 
 [[crossing]]
 scheme = "qualified"
