@@ -219,6 +219,27 @@ def single():
             for edges, inners, domain, spacing in SINGLE]
 
 
+# Offered back to back from idle with rec_ready high, so that every patch
+# with records after the first becomes the head as a culled head leaves.
+CULLED_HEAD = [
+    # edges                              inners            domain    spacing          reserved
+    ([0x0501, 0x1737, 0x0C7A, 0x1801],   [0x02FF, 0x0BBB], QUAD,     INTEGER,         0x14F178D8),
+    ([0x0000, 0x0000, 0x06BE, 0x0102],   [0x0501, 0x045A], QUAD,     FRACTIONAL_EVEN, 0x3299E1F2),
+    ([0x0602, 0x0FBA, 0x0000, 0x0B01],   [0x0928, 0x01E2], QUAD,     FRACTIONAL_EVEN, 0x1371A5B0),
+    ([0x0000, 0x008A, 0x0043, 0x8DA5],   [0x0162, 0xDF2D], TRIANGLE, INTEGER,         0x184A4AFE),
+    ([0x12F3, 0x0802, 0x1489, 0xB44F],   [0x0000, 0x0000], TRIANGLE, FRACTIONAL_EVEN, 0x00A7E290),
+    ([0x17E5, 0x0101, 0x0000, 0x6B92],   [0x107F, 0xAD6B], TRIANGLE, INTEGER,         0x0F983E84),
+    ([0x094D, 0x1600, 0x03FF, 0x03B0],   [0x175D, 0x0000], QUAD,     INTEGER,         0x2DACB981),
+    ([0x0D47, 0x03BA, 0x038A, 0x0000],   [0x102B, 0x02F4], QUAD,     INTEGER,         0x3EF4D212),
+    ([0x012A, 0x0EAD, 0x0100, 0x1367],   [0x14B2, 0x1423], QUAD,     INTEGER,         0x23A51800),
+]
+
+
+def culled_head():
+    return [make_patch(edges, inners, domain, spacing, reserved)
+            for edges, inners, domain, spacing, reserved in CULLED_HEAD]
+
+
 CASES = [
     ("quad4_stream", quad4_stream),
     ("power_virus", power_virus),
@@ -228,6 +249,7 @@ CASES = [
     ("reset_traffic", reset_traffic),
     ("single", single),
     ("deep_rings", deep_rings),
+    ("culled_head", culled_head),
 ]
 
 # ----------------------------------------------------------------------------

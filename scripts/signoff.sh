@@ -38,6 +38,7 @@ step signoff_top  signoff run signoff/tess.toml -j "$threads"
 
 # Own checks
 step fourstate      make fourstate
+step fourstate_netlist make fourstate-netlist
 step scan_tile      make scan-tile SCAN_TILE_DB="$PWD/build/tess_tile/db/13_eco.odb"
 step scan_top       make scan-top SCAN_TOP_DB="$PWD/build/tess/db/13_eco.odb"
 step tile_floorplan make tile-check

@@ -693,6 +693,16 @@ module tess_tb;
       fail("bench: triangles_unused holds no culled patch");
     check_counters("after triangles_unused:");
     check_status_idle("after triangles_unused:");
+
+    // Patches with records that become the head as a culled head leaves,
+    // fed back to back from idle. The bench already has the twelve runs
+    // that sign-off allows, so this case shares the run.
+    reset_both();
+    load_case(case_folder, "culled_head");
+    feed(0, num_patches, 1'b0);
+    wait_drained(total_records() + 4000, "culled_head");
+    check_counters("after culled_head:");
+    check_status_idle("after culled_head:");
   endtask
 
   task automatic test_single();

@@ -11,6 +11,9 @@ module fourstate_tb;
   localparam int PCLK_HALF    = 2500;
   localparam int RESET_CYCLES = 8;
   localparam int CHECK_CYCLES = 400;
+  localparam int APB_TIMEOUT  = 64;
+  localparam int APB_ATTEMPTS = 16;
+  localparam int APB_ANSWERS  = 4;
 
   // The internal reset ends at the fourth pin-side edge, or the fifth when
   // the pin rises inside the first flop's recovery window.
@@ -33,6 +36,12 @@ module fourstate_tb;
   logic         apb_ready;
   logic         apb_slverr;
   logic [39:0]  scan_out;
+  logic         apb_sel = 1'b0;
+  logic         apb_enable = 1'b0;
+  logic         apb_write = 1'b0;
+  logic [11:0]  apb_addr = '0;
+  logic [31:0]  apb_wdata = '0;
+  logic [3:0]   apb_strb = '0;
 
   tess dut (
     .clk        (clk),
@@ -47,12 +56,12 @@ module fourstate_tb;
     .rec_data   (rec_data),
     .rec_keep   (rec_keep),
     .rec_last   (rec_last),
-    .apb_sel    (1'b0),
-    .apb_enable (1'b0),
-    .apb_write  (1'b0),
-    .apb_addr   (12'd0),
-    .apb_wdata  (32'd0),
-    .apb_strb   (4'd0),
+    .apb_sel    (apb_sel),
+    .apb_enable (apb_enable),
+    .apb_write  (apb_write),
+    .apb_addr   (apb_addr),
+    .apb_wdata  (apb_wdata),
+    .apb_strb   (apb_strb),
     .apb_rdata  (apb_rdata),
     .apb_ready  (apb_ready),
     .apb_slverr (apb_slverr),
@@ -99,13 +108,121 @@ module fourstate_tb;
   end
 
   // --------------------------------------------------------------------------
+  // APB master
+  // --------------------------------------------------------------------------
+
+  // Called at a falling pclk edge, so that accesses run back to back. An
+  // access ends at the first pclk cycle in which apb_ready is not low, so
+  // that an unknown ready ends it too and is left to the checks below.
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            output bit answered, output bit hung);
+    int waited;
+    apb_sel    = 1'b1;
+    apb_enable = 1'b0;
+    apb_write  = write;
+    apb_addr   = address;
+    apb_wdata  = data;
+    apb_strb   = write ? 4'hF : 4'h0;
+    @(negedge pclk);
+    apb_enable = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge pclk);
+      waited++;
+    end while (apb_ready === 1'b0 && waited < APB_TIMEOUT);
+    answered = apb_ready === 1'b1 && apb_slverr === 1'b0;
+    hung     = apb_ready === 1'b0;
+    @(negedge pclk);
+    apb_sel    = 1'b0;
+    apb_enable = 1'b0;
+    apb_write  = 1'b0;
+    apb_strb   = 4'h0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Accesses after each reset
+  // --------------------------------------------------------------------------
+
+  localparam int PHASES = 4;
+
+  string phase_names [PHASES] = '{"both resets from power-up", "presetn alone", "rst_n alone",
+                                   "both resets"};
+  int    phase_attempts [PHASES];
+  int    phase_answers [PHASES];
+  int    phase_hangs [PHASES];
+  bit    sequence_done = 1'b0;
+  int    apb_gap = 0;
+
+  initial begin
+    void'($value$plusargs("apb_gap=%d", apb_gap));
+  end
+
+  // Reads and writes from the first pclk cycle after the pins rise, the
+  // first ones answered with apb_slverr while the crossing is still in reset.
+  // An idle gap of apb_gap cycles after the first access moves the later
+  // access phases against the crossing's exit.
+  task automatic access_burst(input int phase);
+    logic [11:0] address;
+    bit          answered;
+    bit          hung;
+    phase_attempts[phase] = 0;
+    phase_answers[phase]  = 0;
+    phase_hangs[phase]    = 0;
+    @(negedge pclk);
+    while (phase_answers[phase] < APB_ANSWERS && phase_attempts[phase] < APB_ATTEMPTS) begin
+      case (phase_attempts[phase] % 4)
+        0:       address = 12'h000;
+        1:       address = 12'h028;
+        2:       address = 12'h010;
+        default: address = 12'h004;
+      endcase
+      apb_access(phase_attempts[phase] % 2 == 1, address, 32'h5A5A_0001 + phase_attempts[phase],
+                 answered, hung);
+      phase_attempts[phase]++;
+      phase_answers[phase] += answered;
+      phase_hangs[phase]   += hung;
+      if (phase_attempts[phase] == 1) begin
+        repeat (apb_gap) @(negedge pclk);
+      end
+    end
+  endtask
+
+  initial begin
+    wait (rst_n && presetn);
+    access_burst(0);
+
+    @(posedge pclk);
+    #700 presetn = 1'b0;
+    repeat (4) @(posedge pclk);
+    #1700 presetn = 1'b1;
+    access_burst(1);
+
+    @(posedge clk);
+    #200 rst_n = 1'b0;
+    repeat (12) @(posedge clk);
+    #200 rst_n = 1'b1;
+    access_burst(2);
+
+    @(posedge pclk);
+    #700;
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    repeat (4) @(posedge pclk);
+    #1700;
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    access_burst(3);
+    sequence_done = 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
 
-  localparam int SIGNALS = 8;
+  localparam int SIGNALS = 9;
 
-  string names [SIGNALS] = '{"patch_ready", "rec_valid", "rec_keep", "rec_last",
-                             "rec_data", "apb_ready", "apb_slverr", "clock_gate_enable"};
+  string names [SIGNALS] = '{"patch_ready", "rec_valid", "rec_keep", "rec_last", "rec_data",
+                             "apb_ready", "apb_slverr", "apb_rdata", "clock_gate_enable"};
   int    samples [SIGNALS];
   int    unknowns [SIGNALS];
   time   first_unknown [SIGNALS];
@@ -147,9 +264,10 @@ module fourstate_tb;
     if (pclk_edges >= RESET_END_EDGE) begin
       sample(5, all_known(apb_ready));
       sample(6, all_known(apb_slverr));
+      sample(7, all_known(apb_rdata));
     end
     if (clk_edges >= RESET_END_EDGE && pclk_edges >= RESET_END_EDGE) begin
-      sample(7, (^gate_enable) !== 1'bx);
+      sample(8, (^gate_enable) !== 1'bx);
       if ((^gate_enable) === 1'bx && first_gate < 0) begin
         for (int g = GATE_COUNT - 1; g >= 0; g--) begin
           if (gate_enable[g] !== 1'b0 && gate_enable[g] !== 1'b1) begin
@@ -165,7 +283,7 @@ module fourstate_tb;
   // --------------------------------------------------------------------------
 
   initial begin
-    wait (clk_edges >= RESET_END_EDGE && pclk_edges >= RESET_END_EDGE);
+    wait (sequence_done);
     repeat (CHECK_CYCLES) @(posedge pclk);
     for (int s = 0; s < SIGNALS; s++) begin
       if (unknowns[s] != 0) begin
@@ -177,6 +295,15 @@ module fourstate_tb;
         $display("FAIL %s never sampled", names[s]);
       end else begin
         $display("PASS %s known in %0d samples", names[s], samples[s]);
+      end
+    end
+    for (int phase = 0; phase < PHASES; phase++) begin
+      if (phase_hangs[phase] != 0 || phase_answers[phase] == 0) begin
+        $display("FAIL APB after %s: %0d of %0d accesses answered without apb_slverr, %0d not answered",
+                 phase_names[phase], phase_answers[phase], phase_attempts[phase], phase_hangs[phase]);
+      end else begin
+        $display("PASS APB after %s: %0d of %0d accesses answered without apb_slverr",
+                 phase_names[phase], phase_answers[phase], phase_attempts[phase]);
       end
     end
     if (first_gate >= 0) begin

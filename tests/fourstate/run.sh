@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # run.sh
-# Four-state Icarus run of the unit after reset
+# Four-state Icarus run of the unit or its netlist after reset
 # ============================================================================
 
 set -uo pipefail
@@ -9,12 +9,16 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 mode=${1:-good}
 case $mode in
-  good) build=${OWNSIM_BUILD:-$root/build/ownsim}/fourstate ;;
-  bad)  build=${OWNSIM_BUILD:-$root/build/ownsim}/fourstate_bad ;;
-  *)    echo "usage: run.sh [good|bad]"; exit 2 ;;
+  good)    build=${OWNSIM_BUILD:-$root/build/ownsim}/fourstate ;;
+  bad)     build=${OWNSIM_BUILD:-$root/build/ownsim}/fourstate_bad ;;
+  netlist) build=${OWNSIM_BUILD:-$root/build/ownsim}/fourstate_netlist ;;
+  *)       echo "usage: run.sh [good|bad|netlist]"; exit 2 ;;
 esac
 threads=${OWNSIM_THREADS:-2}
-cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+platform=${FLOW_HOME:-}/platforms/asap7
+cell_folder=$platform/verilog/stdcell
+cells=$cell_folder/asap7sc7p5t_SEQ_RVT_TT_220101.v
+netlist=${OWNSIM_NETLIST:-$root/build/tess/results/asap7/tess/base/1_2_yosys.v}
 
 fail() {
   echo "FAIL $1"
@@ -27,6 +31,9 @@ rm -rf "$build"
 mkdir -p "$build"
 cd "$root"
 test -f "$cells" || fail "no platform cell models at $cells"
+if [ "$mode" = netlist ]; then
+  test -f "$netlist" || fail "no synthesized netlist at $netlist"
+fi
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -66,17 +73,52 @@ module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
 endmodule
 STUB
 
-yosys -q -l "$build/yosys.log" -p "
-  read_verilog $build/icg_blackbox.v
-  read_slang --threads $threads --top tess $sources
-  hierarchy -top tess
-  proc
-  flatten
-  bwmuxmap
-  chformal -remove
-  opt_clean
-  write_verilog -noattr $build/tess_elab.v
-" > /dev/null 2>&1 || fail "elaboration, see $build/yosys.log"
+# The synthesized top keeps the tiles and queue banks as macros, so their
+# RTL is elaborated in the same way and put in their place. The units that the
+# netlist keeps apart are flattened too, so that every clock gate has a
+# name in one module.
+if [ "$mode" = netlist ]; then
+  echo "netlist: $netlist"
+  libraries=""
+  for library in "$platform"/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{L,R,SL}VT_TT_nldm_*.lib*; do
+    libraries+="read_liberty -lib $library; "
+  done
+  yosys -q -l "$build/yosys.log" -p "
+    $libraries
+    read_slang --threads $threads --top tess_tile --top fakeregfile_128x64 $sources
+    proc
+    read_verilog $netlist
+    hierarchy -top tess
+    setattr -mod -unset keep_hierarchy
+    flatten
+    bwmuxmap
+    chformal -remove
+    write_verilog -noattr $build/tess_elab.v
+  " > /dev/null 2>&1 || fail "netlist with the macros' RTL, see $build/yosys.log"
+
+  # The kit has models of its RVT cells only. The netlist also uses LVT and
+  # SLVT cells of the same functions, which get renamed copies.
+  mkdir -p "$build/cells"
+  for flavour in L SL; do
+    for model in "$cell_folder"/asap7sc7p5t_*_RVT_TT_*.v; do
+      sed -E "s/(_ASAP7_75t_)R\b/\1$flavour/g" "$model" \
+        > "$build/cells/$(basename "$model" | sed "s/_RVT_/_${flavour}VT_/")"
+    done
+  done
+  cells="$cell_folder/asap7sc7p5t_*_RVT_TT_*.v $build/cells/*.v"
+else
+  yosys -q -l "$build/yosys.log" -p "
+    read_verilog $build/icg_blackbox.v
+    read_slang --threads $threads --top tess $sources
+    hierarchy -top tess
+    proc
+    flatten
+    bwmuxmap
+    chformal -remove
+    opt_clean
+    write_verilog -noattr $build/tess_elab.v
+  " > /dev/null 2>&1 || fail "elaboration, see $build/yosys.log"
+fi
 
 # Every if and case of the RTL is now a mux, and an unknown select would
 # merge both inputs. Icarus takes the else branch of an if on an unknown
@@ -116,23 +158,32 @@ test "$gates" -gt 0 || fail "no clock gate in the elaborated netlist"
 # ----------------------------------------------------------------------------
 
 iverilog -g2012 -s fourstate_tb -I "$build" -o "$build/sim.vvp" \
-  tests/fourstate/fourstate_tb.sv "$build/tess_rtl.v" "$cells" > "$build/iverilog.log" 2>&1 \
+  tests/fourstate/fourstate_tb.sv "$build/tess_rtl.v" $cells > "$build/iverilog.log" 2>&1 \
   || { grep -v "sorry: ifnone" "$build/iverilog.log" | head -20; fail "Icarus build, see $build/iverilog.log"; }
 
+# After the first access of each reset the testbench waits apb_gap idle
+# cycles. Access phases come every third pclk edge while the crossing
+# answers with apb_slverr, so the three gaps between them meet every edge
+# of the crossing's exit.
 start=$(date +%s)
-timeout 1800 vvp -n "$build/sim.vvp" > "$build/sim.log" 2>&1
-status=$?
-seconds=$(( $(date +%s) - start ))
-test $status -eq 0 || { tail -20 "$build/sim.log"; fail "simulation exit $status"; }
-grep -q '^END$' "$build/sim.log" || { tail -20 "$build/sim.log"; fail "simulation ended early"; }
+rm -f "$build/sim.log"
+for gap in 0 1 2; do
+  log=$build/sim_gap$gap.log
+  timeout 1800 vvp -n "$build/sim.vvp" +apb_gap=$gap > "$log" 2>&1
+  status=$?
+  test $status -eq 0 || { tail -20 "$log"; fail "simulation with gap $gap exit $status"; }
+  grep -q '^END$' "$log" || { tail -20 "$log"; fail "simulation with gap $gap ended early"; }
 
-grep -E '^(PASS|FAIL) ' "$build/sim.log"
-first=$(sed -n 's/^first unknown clock gate enable: //p' "$build/sim.log")
-if [ -n "$first" ]; then
-  echo "first unknown clock gate enable: $(sed -n "$((first + 1))p" "$build/gates.txt")"
-fi
-grep '^clk edges' "$build/sim.log"
-echo "$gates clock gates, simulated in $seconds s"
+  grep -E '^(PASS|FAIL) ' "$log" | sed -E "s/^(PASS|FAIL) /\1 gap $gap: /"
+  first=$(sed -n 's/^first unknown clock gate enable: //p' "$log")
+  if [ -n "$first" ]; then
+    echo "gap $gap: first unknown clock gate enable: $(sed -n "$((first + 1))p" "$build/gates.txt")"
+  fi
+  echo "gap $gap: $(grep '^clk edges' "$log")"
+  cat "$log" >> "$build/sim.log"
+done
+seconds=$(( $(date +%s) - start ))
+echo "$gates clock gates, three runs simulated in $seconds s"
 
 passed=$(grep -c '^PASS ' "$build/sim.log")
 failed=$(grep -c '^FAIL ' "$build/sim.log")

@@ -36,6 +36,7 @@ RUNS=(
   "+case=random_mix +ready=60 +valid=70 +seed=3"
   "+case=reset_traffic +ready=80"
   "+case=power_virus"
+  "+case=culled_head"
 )
 
 failed=0

@@ -307,17 +307,31 @@ module tess_top_tb;
     if (error) fail($sformatf("APB write %h failed", address));
   endtask
 
+  // Response of the crossing
+  // The pclk end loads the clk end's response two synchronizer flops after
+  // the acknowledge toggle, so the response may change only with the toggle.
+  // The check is armed after the first reset, from which the unreset
+  // response starts at any value.
+  logic response_armed = 1'b0;
+
+  a_response_held: assert property (@(posedge clk) disable iff (!response_armed)
+    $changed({dut.u_apb_regs.response_error, dut.u_apb_regs.response_rdata})
+    |-> $changed(dut.u_apb_regs.acknowledge_toggle));
+
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
   initial begin
-    longint watchdog;
-    real    per_patch;
+    longint      watchdog;
+    real         per_patch;
+    logic [31:0] read;
+    logic        error;
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
     presetn <= 1'b1;
     repeat (20) @(posedge pclk);
+    response_armed = 1'b1;
 
     apb_check(12'h000, 32'h5445_0100, 1'b0);
     apb_check(12'h004, 32'h0000_0001, 1'b0);
@@ -345,6 +359,25 @@ module tess_top_tb;
     apb_check(12'h008, 32'h0, 1'b0);
     apb_write_word(12'h020, 32'h0000_0005, 4'b0001);
     apb_check(12'h020, (32'(beats) & 32'hFFFF_FF00) | 32'h0000_0005, 1'b0);
+
+    // rst_n falls after the clk end has answered a read of PATCHES, before
+    // the pclk end has taken the response
+    fork
+      apb_access(1'b0, 12'h010, '0, '0, read, error);
+      begin
+        @(dut.u_apb_regs.acknowledge_toggle);
+        @(negedge clk);
+        rst_n <= 1'b0;
+      end
+    join
+    if (error ? read != 0 : read != 32'(patches_sent)) begin
+      fail($sformatf("APB read %h cut by rst_n: got %h error %0d", 12'h010, read, error));
+    end
+    repeat (8) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (20) @(posedge pclk);
+    apb_check(12'h000, 32'h5445_0100, 1'b0);
+    apb_check(12'h010, 32'h0, 1'b0);
 
     if (patch_total > 32) begin
       per_patch = real'(last_cycle[patch_total - 1] - last_cycle[15]) / real'(patch_total - 16);
