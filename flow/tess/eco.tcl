@@ -46,9 +46,76 @@ foreach bterm [$block getBTerms] {
   if {[llength [$net getITerms]] > 1} { lappend bare_ports $bterm }
 }
 
-set repair [expr {$setup_worst < $setup_margin || $hold_worst < $hold_margin || $electrical > 0 || [llength $bare_ports] > 0}]
-puts [format "ECO: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and capacitance misses, %d bare output ports, %s" \
-  $setup_worst $hold_worst $electrical [llength $bare_ports] [expr {$repair ? "repairing" : "nothing to repair"}]]
+# Clock nets with loads over the slew limit at TT, from the session before
+# (eco_clock.tcl)
+set clock_nets {}
+set file [open $::env(TOP_REPORTS)/eco_clock_pins.txt]
+foreach line [split [read $file] "\n"] {
+  if {$line ne "" && ![string match " *" $line]} { lappend clock_nets [lindex $line 0] }
+}
+close $file
+
+set repair [expr {$setup_worst < $setup_margin || $hold_worst < $hold_margin || $electrical > 0
+                  || [llength $bare_ports] > 0 || [llength $clock_nets] > 0}]
+puts [format "ECO: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and capacitance misses, %d bare output ports, %d clock nets over the slew limit, %s" \
+  $setup_worst $hold_worst $electrical [llength $bare_ports] [llength $clock_nets] \
+  [expr {$repair ? "repairing" : "nothing to repair"}]]
+
+# In top-route-12, 30 of 15,021 clock pins read up to 75.3 ps at TT
+# against sign-off's 60 ps, on leaves such as one BUFx12f that drove 21
+# sinks over 11 by 37 um. The driver of such a net gets a twin on the same
+# inputs, placed among the half of the sinks farther from it, which the
+# twin takes over. Both halves stay at the same depth of the tree.
+proc top_split_clock_net {block net index} {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq "NULL"} {
+    puts "ECO clock: [$net getName] is driven by a port, left as it is"
+    return 0
+  }
+  set inst [$driver getInst]
+  set box [$inst getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} { lassign [[$iterm getInst] getLocation] x y }
+    lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+  }
+  if {[llength $sinks] < 2} {
+    puts "ECO clock: [$net getName] has [llength $sinks] sink, left as it is"
+    return 0
+  }
+  set far [lrange [lsort -real -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
+
+  set twin [odb::dbInst_create $block [$inst getMaster] "eco_clock_twin_$index"]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set twin_net [odb::dbNet_create $block "eco_clock_twin_net_$index"]
+  $twin_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} { $twin_net setNonDefaultRule [$net getNonDefaultRule] }
+  [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    lassign $sink distance iterm x y
+    $iterm disconnect
+    $iterm connect $twin_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $twin setPlacementStatus PLACED
+  puts "ECO clock: [$net getName] split, [llength $far] of [llength $sinks] sinks to eco_clock_twin_$index"
+  return 1
+}
 
 # repair_timing -hold can leave endpoints that it does not touch
 # (RSZ-0064): in top-route-12's ECO, scan_in[32] into a slice register's
@@ -137,6 +204,10 @@ if {$repair} {
     $buffer setPlacementStatus PLACED
     incr index
   }
+  set index 0
+  foreach name $clock_nets {
+    incr index [top_split_clock_net $block [$block findNet $name] $index]
+  }
   global_connect
 
   # The resizer estimates wires and misses some extracted slews, which
@@ -167,8 +238,12 @@ if {$repair} {
   top_legalize
   check_placement -verbose
 
-  # Wires of every net on a changed cell are taken up and routed again.
+  # Wires of every net on a changed cell, and of the split clock nets,
+  # are taken up and routed again.
   set touched [dict create]
+  foreach name $clock_nets {
+    dict set touched $name [$block findNet $name]
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation]]

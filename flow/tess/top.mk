@@ -165,11 +165,13 @@ $(TOP_DB)/12_final.odb: $(TOP_DB)/11_fill.odb $(TOP_CORNERS) $(TILE_FINAL)/tess_
 	$(call top_stream,12_stream.log)
 
 # The ECO rewrites the final database, DEF, netlist and GDS in place,
-# whether or not it finds anything to repair. Its repair and its route run
+# whether or not it finds anything to repair. A session at TT lists the
+# clock nets over the slew limit first, and the repair and the route run
 # in sessions of their own. A route session that meets DRT-1231 ends with
 # status 3, and the next one routes again from the database it wrote, up
 # to the third.
-$(TOP_DB)/13_eco.odb: $(TOP_DB)/12_final.odb $(TOP_CORNERS) $(call content,top_eco,$(TOP_DIR)/eco.tcl $(TOP_DIR)/eco_route.tcl $(TOP_DIR)/repair.tcl)
+$(TOP_DB)/13_eco.odb: $(TOP_DB)/12_final.odb $(TOP_CORNERS) $(call content,top_eco,$(TOP_DIR)/eco.tcl $(TOP_DIR)/eco_clock.tcl $(TOP_DIR)/eco_route.tcl $(TOP_DIR)/repair.tcl)
+	$(call top_stage,eco_clock,13_eco_clock)
 	$(call top_stage,eco,13_eco)
 	for try in 1 2 3; do \
 	  export TOP_ECO_TRY=$$try TOP_ECO_LOG=$(TOP_LOGS)/13_eco_route_$$try.log; \
