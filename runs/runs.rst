@@ -63,4 +63,5 @@ run did not reach that figure.
    ``top-route-12``     ``187d303`` top   final, extracted     -72.5 ps  -3.30 ns -19.9 ps (FF)  0        0 DRT  --
    ``top-route-12``     ``e919233`` top   GDS, sign-off FAIL   +4.6 ps   0        -25.7 ps (FF)  0        0      11,467 um2 of cells
    ``top-route-12``     ``45432d5`` top   GDS, sign-off FAIL   -7.0 ps   -0.09 ns -0.6 ps (FF)   0        0      11,470 um2 of cells
+   ``rtl-repair-1``     ``96fe805`` unit  smoke, four-state    --        --       --             --       --     --
    ==================== =========== ===== ==================== ========= ======== ============== ======== ====== =======================
