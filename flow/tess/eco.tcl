@@ -19,9 +19,10 @@ report_corners $::env(TOP_REPORTS)/eco_before.rpt "ECO, before"
 # Violations
 # ----------------------------------------------------------------------------
 
-# A larger hold margin from the environment forces a round, to exercise
-# the stage.
-set hold_margin [expr {[info exists ::env(TOP_ECO_HOLD_MARGIN)] ? $::env(TOP_ECO_HOLD_MARGIN) : 4.0}]
+# Repaired to 4 ps, two paths in tile 3's slice read -0.6 ps at FF in
+# top-route-12's sign-off, so the ECO works to 6 ps. A larger hold margin
+# from the environment forces a round, to exercise the stage.
+set hold_margin [expr {[info exists ::env(TOP_ECO_HOLD_MARGIN)] ? $::env(TOP_ECO_HOLD_MARGIN) : 6.0}]
 set setup_margin 15.0
 set setup_worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
 set hold_worst  1e30
