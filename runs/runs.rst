@@ -64,4 +64,7 @@ run did not reach that figure.
    ``top-route-12``     ``e919233`` top   GDS, sign-off FAIL   +4.6 ps   0        -25.7 ps (FF)  0        0      11,467 um2 of cells
    ``top-route-12``     ``45432d5`` top   GDS, sign-off FAIL   -7.0 ps   -0.09 ns -0.6 ps (FF)   0        0      11,470 um2 of cells
    ``rtl-repair-1``     ``96fe805`` unit  smoke, four-state    --        --       --             --       --     --
+   ``top-route-13``     ``96fe805`` tile  GDS, SIGNOFF PASS    +25.6 ps  0        +9.2 ps (FF)   0        0      3,467 um2
+   ``top-route-13``     ``4680a60`` top   global route         -4.8 ps   -0.01 ns -14.4 ps (FF)  0        --     --
+   ``top-route-13``     ``4680a60`` top   final, extracted     +9.7 ps   0        -18.1 ps (FF)  0        0 DRT  --
    ==================== =========== ===== ==================== ========= ======== ============== ======== ====== =======================

@@ -1,0 +1,126 @@
+==============================================================
+top-route-13: the top of the repaired RTL
+==============================================================
+
+1. Run
+======
+
+This run builds both levels on a new machine with an empty build folder:
+the tile from the RTL of commit ``96fe805`` and the top from the same RTL
+(``rtl-repair-1``) with the flow of commit ``4680a60`` to detailed route
+and of commit ``3fdad83`` from fill on. The top's stages ran at twelve
+threads and the tile's at four, side by side:
+
+.. code-block:: text
+
+   make tile-views BUILD=build THREADS=4
+   make top-global-place BUILD=build THREADS=8 TOP_TILE_VIEWS=<copy of views/tess_tile>
+   make top-detail-route BUILD=build THREADS=12 TOP_TILE_VIEWS=<copy of views/tess_tile>
+   make top-views BUILD=build THREADS=12 TOP_TILE_VIEWS=<copy of views/tess_tile>
+
+The top started on the committed tile views, since the tile's RTL and
+flow had not changed. The rebuilt tile's abstract, Liberty views and SDC
+came out byte for byte equal to the committed ones, and its sign-off
+gave SIGNOFF PASS with 29 checks and the figures of ``runs/signoff.csv``
+(setup +25.6 ps at SS, hold +9.2 ps at FF).
+
+2. Changes to the flow
+======================
+
+* Record enables (``4680a60``). ``rec_ready`` reaches every bit of the
+  drain's output register through two enables, load and hold, two gates
+  behind the port. Repair had strung them as chains, and in
+  ``top-route-12`` the muxes at the end of one took 127 ps on its slew. The
+  scan-stitch stage now gives each a placed tree (leaves of BUFx4 in 8 um
+  bins, trunks of BUFx12f in 32 um bins, a root at the driving gate):
+
+  .. code-block:: text
+
+     record enable u_drain._06759_: 440 loads, 16 buffers removed, 31 leaves and 6 trunks
+     record enable u_drain._06746_: 429 loads, 11 buffers removed, 34 leaves and 6 trunks
+
+* Clock slew (``96dfa36``). A session at TT on the final database lists
+  the clock nets with a register, clock-gate or macro clock pin over
+  54 ps. The ECO gives each listed net's driver a twin on the same inputs,
+  placed among the farther half of its sinks, which it takes over.
+* Hold margin (``3fdad83``). The ECO repairs hold to 6 ps instead of 4.
+
+3. Placement, tree and global route
+===================================
+
+Global placement took 15.8 minutes at eight threads, the tree stage 10.6
+and the global route 9.7 at twelve. The tree stage ended as follows, with
+placement parasitics:
+
+.. code-block:: text
+
+   slow  setup WNS     6.3 ps  TNS        0.0 ps  hold WNS    22.9 ps  TNS        0.0 ps
+   fast  setup WNS   197.0 ps  TNS        0.0 ps  hold WNS    -2.9 ps  TNS       -2.9 ps
+   slow banks                 16 sinks  min   386.6  mean   393.9  max   406.1 ps
+   slow registers          14926 sinks  min   371.9  mean   409.6  max   428.5 ps
+
+At the tree stage the worst ``rec_ready`` path into ``rec_data`` had
++13.6 ps, through the hold enable's root, a trunk and a leaf of 20 loads
+(32, 41 and 55 ps). The global route had no overflow (20.0% of the
+resources used, 1,231,521 um of wire).
+
+.. table:: Global route stage, SS setup and FF hold
+
+   ================================ ============ ============ ============
+   Step                             Setup WNS    Setup TNS    Hold WNS FF
+   ================================ ============ ============ ============
+   First route, before repair       -75.4 ps     -0.93 ns     -16.8 ps
+   After repair                     -4.8 ps      -7.8 ps      -14.4 ps
+   ================================ ============ ============ ============
+
+The two endpoints left were the distributor's ready register and its
+handoff gate, from tile 3's ``tile_free``. ``rec_ready`` was not among the
+worst paths. ``top-route-12`` had ended this stage at -13.6 ps.
+
+4. Detailed route and final
+===========================
+
+The detailed route ended clean after ten passes, in 84 minutes of
+routing and 88 for the stage, with a peak of 31.4 GB. Its markers after
+each pass were 29,097, 5,145, 3,918, 548, 269, 141, 27, 2, 2 and 0. The
+final stage, on the flow's own extraction:
+
+.. code-block:: text
+
+   slow  setup WNS     9.7 ps  TNS        0.0 ps  hold WNS     4.0 ps  TNS        0.0 ps
+   fast  setup WNS   187.8 ps  TNS        0.0 ps  hold WNS   -18.1 ps  TNS     -371.7 ps
+
+``top-route-12``'s final stage had -72.5 ps of setup at SS.
+
+5. ECO
+======
+
+The session at TT found 15,137 clock pins, the worst at 152.2 ps, and 27
+nets with a pin over 54 ps. Seventeen of them drive a single queue bank
+or tile clock pin and cannot be split, and were left. The ten register
+leaves were split, nine of them 10 of 20 sinks to a twin. For the 125
+slew and capacitance misses the repair resized one cell and inserted 63
+buffers. Setup repair to the 15 ps margin sized 12 cells up, hold repair
+inserted 280 buffers, and 10 delay cells went on scan_en's hold paths.
+The stage took up 2,332 nets to route again.
+
+The route did not finish. Each of the three route sessions that the make
+rule allows routed passes 0 and 1 and met DRT-1231 early in pass 2, on
+pins of cells that the ECO had not moved and that no new cell abuts:
+
+.. table:: ECO route sessions
+
+   ======= ============= ===================== ======================================================
+   Session Time          Markers, passes 0, 1  Stop
+   ======= ============= ===================== ======================================================
+   1       03:45 - 04:39 5,898, 700            DRT-1231 on ``u_distributor.handoff_data[97]``/D
+   2       04:39 - 05:35 703, 688              DRT-1231 on slice entries' SE (tile 6) and SI (tile 3)
+   3       05:35 - 06:25 707, --               stopped by hand in pass 1, after 22 minutes of it
+   ======= ============= ===================== ======================================================
+
+The third session was stopped so that sign-off could run on the routed
+database before the ECO (section 6) within the working day. Each session
+writes its passes' databases (``13_eco_passes``), from which a later
+session can resume (``TOP_ECO_RESUME``). The cause of DRT-1231 on
+untouched pins was not found; ``top-route-12``'s ECO met it on one pin
+in its first session and routed clean in its second.
