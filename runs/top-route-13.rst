@@ -62,7 +62,8 @@ placement parasitics:
 At the tree stage the worst ``rec_ready`` path into ``rec_data`` had
 +13.6 ps, through the hold enable's root, a trunk and a leaf of 20 loads
 (32, 41 and 55 ps). The global route had no overflow (20.0% of the
-resources used, 1,231,521 um of wire).
+resources used, 1,231,521 um of wire), and its worst spine cut carried
+1,249 nets, 32.1% of its tracks, at x = 312 um.
 
 .. table:: Global route stage, SS setup and FF hold
 
@@ -124,3 +125,55 @@ writes its passes' databases (``13_eco_passes``), from which a later
 session can resume (``TOP_ECO_RESUME``). The cause of DRT-1231 on
 untouched pins was not found; ``top-route-12``'s ECO met it on one pin
 in its first session and routed clean in its second.
+
+6. Sign-off before the ECO
+==========================
+
+Sign-off ran on a copy of the final folder taken before the ECO stage,
+with the tile's sign-off run of this build and the committed top views
+(which are ``top-route-12``'s, so that ``rebuilt`` cannot pass):
+
+.. code-block:: text
+
+   signoff run signoff/tess.toml -j 12 -D final=<copy of build/tess/final> --out build/signoff/tess_final12
+
+.. table:: Sign-off of the routed top before its ECO
+
+   ============= ============================================================================
+   Check         Result
+   ============= ============================================================================
+   lvs, drc      PASS (7 of 7, 3 of 3)
+   slack         OPEN, 37 of 42: setup passes in every mode and corner; hold -18.1 ps at FF
+                 (81 of 31,424 endpoints, worst a lane's write data into bank 3), -3.4 ps at
+                 TT, and in shift -7.0 ps at SS from scan_en into the distributor
+   electrical    FAIL, 7 of 13: 119 pins over the 320 ps slew at SS, the worst 415.9 ps at
+                 a lane's input
+   clocks        OPEN, 14 of 16: clock-pin slew 97.0 ps at TT on 22 of 15,022 pins, the
+                 worst ``u_drain.meta_mask[3]``
+   placement     OPEN (``tool:`` row): padding on the eight tiles, region placement on 192
+                 clock buffers of the pocket fences
+   macros        OPEN (``tool:`` row): 313,630 overlaps between the tiles' boxes and the
+                 notch cells
+   ir            FAIL: VDD 2.03% (14.2 mV at a bank clock buffer, ``clkbuf_bank_15_1`` at
+                 (331.1, 80.2) um) and VSS 1.73% (12.1 mV at (367.2, 169.6) um, by the
+                 drain), against 1.7%
+   rebuilt       ERROR: the run's own views were not built
+   ============= ============================================================================
+
+The IR drop is new: ``top-route-12``'s sign-off, after its ECO, read
+1.67% VDD and 1.55% VSS on the same grid. Both worst points lie in the
+east bay, by the queue banks and the drain, where this run added the two
+record-enable trees (65 leaves, 12 trunks and 2 roots, switching with
+``rec_ready``). The drop map was not drawn and the cause is not yet
+settled.
+
+These checks passed: lock, size, design, bench (16 of 16), equiv,
+structure, coverage, rtl, crossings, gatesim (24 of 24), grid, mutants,
+parasitics, corners, power, constrained, exceptions and sdc. The routing,
+levels and record checks had not ended when this record was written. The hold,
+slew and clock-slew misses are those that the ECO repairs: its TT
+session had read the same 97.0 ps on ``u_drain.meta_mask[3]`` and split
+that pin's leaf, and its repair ended on its own estimate with no slew
+miss left, setup +17.6 ps and hold +6.0 ps. The queue banks' and tiles' single clock pins, which the TT
+session also lists (up to 152.2 ps), are not among sign-off's 15,022
+clock pins.
