@@ -157,10 +157,15 @@ with the tile's sign-off run of this build and the committed top views
    ir            FAIL: VDD 2.03% (14.2 mV at a bank clock buffer, ``clkbuf_bank_15_1`` at
                  (331.1, 80.2) um) and VSS 1.73% (12.1 mV at (367.2, 169.6) um, by the
                  drain), against 1.7%
+   routing       FAIL, 5 of 6: one M3 corner-spacing marker on ``scan_en_leaf_217_net12771``
+                 at (53.5, 82.7) um
+   record        FAIL, 20 of 21: 627 excepted endpoints against 624 recorded from
+                 ``top-route-12``
    rebuilt       ERROR: the run's own views were not built
    ============= ============================================================================
 
-The IR drop is new: ``top-route-12``'s sign-off, after its ECO, read
+The total power is that of ``top-route-12``, so the IR drop is a matter
+of where the current flows. The IR drop is new: ``top-route-12``'s sign-off, after its ECO, read
 1.67% VDD and 1.55% VSS on the same grid. Both worst points lie in the
 east bay, by the queue banks and the drain, where this run added the two
 record-enable trees (65 leaves, 12 trunks and 2 roots, switching with
@@ -169,8 +174,13 @@ settled.
 
 These checks passed: lock, size, design, bench (16 of 16), equiv,
 structure, coverage, rtl, crossings, gatesim (24 of 24), grid, mutants,
-parasitics, corners, power, constrained, exceptions and sdc. The routing,
-levels and record checks had not ended when this record was written. The hold,
+parasitics, corners, power, constrained, exceptions, sdc, levels and
+goals. The verdict was ``SIGNOFF FAIL tess (not signed off): 22 passed;
+failed: routing, ir, electrical, rebuilt, record; open: placement, macros,
+slack, clocks``. The run took 83 minutes at twelve threads. Its figures
+were not recorded, since the database is not the one to hand off: setup
++9.7 ps, hold -18.1 ps, power 186.45 mW (``top-route-12``: 186.6 mW),
+cell area 11,414 um2 and 1,079,900 um of wire. The hold,
 slew and clock-slew misses are those that the ECO repairs: its TT
 session had read the same 97.0 ps on ``u_drain.meta_mask[3]`` and split
 that pin's leaf, and its repair ended on its own estimate with no slew
