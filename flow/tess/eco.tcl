@@ -5,6 +5,7 @@
 
 source $::env(TOP_DIR)/load.tcl
 source $::env(TOP_DIR)/repair.tcl
+source $::env(TOP_DIR)/rail_feed.tcl
 load_corners 12_final
 set_propagated_clock [all_clocks]
 
@@ -56,10 +57,14 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 
+# Clock drivers on poorly fed stretches of the rails (rail_feed.tcl)
+top_feed_build $block
+set feed_misses [top_feed_misses $block]
+
 set repair [expr {$setup_worst < $setup_margin || $hold_worst < $hold_margin || $electrical > 0
-                  || [llength $bare_ports] > 0 || [llength $clock_nets] > 0}]
-puts [format "ECO: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and capacitance misses, %d bare output ports, %d clock nets over the slew limit, %s" \
-  $setup_worst $hold_worst $electrical [llength $bare_ports] [llength $clock_nets] \
+                  || [llength $bare_ports] > 0 || [llength $clock_nets] > 0 || [llength $feed_misses] > 0}]
+puts [format "ECO: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and capacitance misses, %d bare output ports, %d clock nets over the slew limit, %d clock drivers on poorly fed rails, %s" \
+  $setup_worst $hold_worst $electrical [llength $bare_ports] [llength $clock_nets] [llength $feed_misses] \
   [expr {$repair ? "repairing" : "nothing to repair"}]]
 
 # In top-route-12, 30 of 15,021 clock pins read up to 75.3 ps at TT
@@ -209,6 +214,9 @@ if {$repair} {
   foreach name $clock_nets {
     incr index [top_split_clock_net $block [$block findNet $name] $index]
   }
+  # Clock drivers leave poorly fed rails ahead of the timing repair, which
+  # then sees them where they will stand.
+  puts "ECO: [top_feed_move $block $feed_misses] clock drivers moved to well-fed rails"
   global_connect
 
   # The resizer estimates wires and misses some extracted slews, which
@@ -238,6 +246,20 @@ if {$repair} {
   puts "ECO: [top_hold_delay_cells $hold_margin 6] hold delay cells with scan_en free"
   top_legalize
   check_placement -verbose
+  # Legalisation can put a clock twin or a moved driver on a poorly fed
+  # rail: one more move and legalisation, and what is left is listed for
+  # sign-off's IR check to judge.
+  set late [top_feed_misses $block]
+  if {[llength $late]} {
+    puts "ECO: [top_feed_move $block $late] clock drivers moved to well-fed rails after legalisation"
+    top_legalize
+    check_placement -verbose
+  }
+  set left [top_feed_misses $block]
+  foreach miss $left {
+    puts [format "WARNING: rail feed: %s left at %.2f um" [[lindex $miss 0] getName] [lindex $miss 1]]
+  }
+  puts "ECO: [llength $left] clock drivers on poorly fed rails after legalisation"
 
   # Wires of every net on a changed cell, and of the split clock nets,
   # are taken up and routed again.

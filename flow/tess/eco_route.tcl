@@ -66,6 +66,27 @@ proc top_access_instance {block log} {
 # Route
 # ----------------------------------------------------------------------------
 
+if {$repair && $try == 1 && ![info exists resume]} {
+  # Every signal net is routed again from its guides. In top-route-13 the
+  # route of the ECO's changed nets alone met DRT-1231 at the start of its
+  # third pass in each of three sessions, each time on a pin of a cell
+  # that the ECO had neither moved nor connected, after two passes of 22
+  # and 29 minutes that left about 700 markers. Routed from its guides
+  # alone, the same top ended clean in ten passes (its detailed route
+  # stage). The guides are those of the main global route, with the
+  # ECO's incremental route for the nets it changed; the supply nets keep
+  # their special wires.
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr nets
+  }
+  puts "ECO: wires of $nets signal nets taken up; every net is routed from its guides"
+}
+
 if {$repair} {
   # The pass cap and the leave to carry markers on are those of the
   # detailed route (detail_route.tcl): on a route that already holds

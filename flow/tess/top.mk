@@ -170,7 +170,7 @@ $(TOP_DB)/12_final.odb: $(TOP_DB)/11_fill.odb $(TOP_CORNERS) $(TILE_FINAL)/tess_
 # in sessions of their own. A route session that meets DRT-1231 ends with
 # status 3, and the next one routes again from the database it wrote, up
 # to the third.
-$(TOP_DB)/13_eco.odb: $(TOP_DB)/12_final.odb $(TOP_CORNERS) $(call content,top_eco,$(TOP_DIR)/eco.tcl $(TOP_DIR)/eco_clock.tcl $(TOP_DIR)/eco_route.tcl $(TOP_DIR)/repair.tcl)
+$(TOP_DB)/13_eco.odb: $(TOP_DB)/12_final.odb $(TOP_CORNERS) $(call content,top_eco,$(TOP_DIR)/eco.tcl $(TOP_DIR)/rail_feed.tcl $(TOP_DIR)/eco_clock.tcl $(TOP_DIR)/eco_route.tcl $(TOP_DIR)/repair.tcl)
 	$(call top_stage,eco_clock,13_eco_clock)
 	$(call top_stage,eco,13_eco)
 	for try in 1 2 3; do \
