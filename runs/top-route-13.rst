@@ -169,8 +169,7 @@ of where the current flows. The IR drop is new: ``top-route-12``'s sign-off, aft
 1.67% VDD and 1.55% VSS on the same grid. Both worst points lie in the
 east bay, by the queue banks and the drain, where this run added the two
 record-enable trees (65 leaves, 12 trunks and 2 roots, switching with
-``rec_ready``). The drop map was not drawn and the cause is not yet
-settled.
+``rec_ready``). Section 7 finds the cause.
 
 These checks passed: lock, size, design, bench (16 of 16), equiv,
 structure, coverage, rtl, crossings, gatesim (24 of 24), grid, mutants,
@@ -187,3 +186,47 @@ that pin's leaf, and its repair ended on its own estimate with no slew
 miss left, setup +17.6 ps and hold +6.0 ps. The queue banks' and tiles' single clock pins, which the TT
 session also lists (up to 152.2 ps), are not among sign-off's 15,022
 clock pins.
+
+7. IR drop: clock drivers on rail stubs
+=======================================
+
+The drop maps of section 6's run (``scripts/ir_map.py`` on its
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, 6 um squares) have one
+square each above 12 mV, and the next below 10 mV:
+
+.. code-block:: text
+
+   VDD  14.21 mV  x 331.13  y  80.19  clkbuf_bank_15_1
+         9.70 mV  x 344.03  y 169.83  clkbuf_bank_3_3
+         9.47 mV  x 370.19  y 188.26  g_bank[4].u_bank.u_macro
+   VSS  12.13 mV  x 367.17  y 169.56  _435__16139
+        12.12 mV  x 374.22  y 169.56  FILLER_626_6929
+        11.68 mV  x 331.13  y  79.92  clkbuf_bank_14_1
+         9.93 mV  x 370.19  y 187.87  g_bank[4].u_bank.u_macro
+
+The database (a read-only session on ``12_final.odb``) shows why. At
+(331, 80) um three BUFx12f of the bank clock chains (banks 13, 14 and 15)
+and five BUFx4 of their trims stand stacked at x = 330.64 um, the first
+site of rows that start at tile 7's halo. The nearest M5 strap of either
+supply that crosses those rows' rails is at x = 335.7 um: the strap at
+330.3 um lies left of the rows, so the eight buffers hang on a rail stub
+of 5 um fed from one side. Along the VDD rail the voltage rises from
+0.6858 V at the buffers to 0.6883 V 1.3 um to the right. Under bank 4,
+the core straps stop at y = 168.8 um (VDD) and 169.0 um (VSS), short of
+the bank's halo, and the rows at 169.3 to 170.1 um run on 11.7 um past
+the strap at 362.7 um, where two BUFx12f of bank chains 10 and 11 stand
+3.4 um past the last feed; the worst VSS point is a tie cell beside them.
+The record-enable trees are not among the hot squares.
+
+Commit ``0967bd8`` (``flow/tess/rail_feed.tcl``) gives every clock driver
+a feed length on each of its rails: its distance to the last feed on a
+stub, or a*b/(a+b) between feeds a and b um away, which is 1.35 um at
+most in the open mesh. The ECO moves each clock driver over 2 um to the
+nearest site, within 5.4 um of rows and 10 um along them, whose rails
+are both at 1 um or less, 1.5 um from any other that it moves, before
+its timing repair, and once more after legalisation. On ``12_final.odb``
+69 clock drivers were over 2 um (up to 5.06 um): in the east bay 10
+BUFx12f of bank chains, 17 BUFx4 of their trims and 5 BUFx12f of the
+register tree; elsewhere, at the ends of rows beside the tiles, 31 BUFx12f
+of the slices' FIFO clocks, 5 BUFx4 trims and one register-tree leaf. Moving one of the moved buffers
+back to its place gave one miss again, so the measure finds a stub.
