@@ -188,12 +188,17 @@ reset rises at the second clock edge after the pin falls and falls at the
 fourth edge after it rises, or the fifth when the pin rises within the
 first flop's recovery window. ``clk`` must run for at least five cycles
 after ``rst_n`` rises before the first transfer on the patch and record
-ports is expected. With both clocks at their rated periods, an APB access
-is performed normally when its setup phase starts at or after the tenth
-``pclk`` edge after ``presetn`` rises, or the eighth after ``rst_n``
-rises. These figures hold for a pulse shorter than a cycle and with
-metastability counted at every synchronizer. An access that starts earlier
-may end with ``apb_slverr``. The effect of each reset alone is given below.
+ports is expected. At any clock periods, an APB access is performed
+normally when the ``pclk`` edge that ends the first cycle of its access
+phase comes at or after the last edge of this count, in which each step
+counts edges after the last edge of the step before: after ``presetn``
+rises, 3 ``pclk``, 4 ``clk``, 5 ``pclk``, 4 ``clk`` and 4 ``pclk`` edges;
+after ``rst_n`` rises, 3 ``clk``, 4 ``pclk``, 4 ``clk``, 4 ``pclk``, 1
+``clk`` and 1 ``pclk`` edge. At the rated periods its setup phase may
+therefore start at the tenth ``pclk`` edge after ``presetn`` rises, or the
+eighth after ``rst_n`` rises. These figures hold for a pulse shorter than a
+cycle and with metastability counted at every synchronizer. An access that
+starts earlier may end with ``apb_slverr``. The effect of each reset alone is given below.
 
 .. table:: Resets
 

@@ -131,7 +131,7 @@ register or resource.
    APB read of a counter in the cycle it counts   The value before the count is returned
    APB access during ``rst_n`` or its handshake   An access whose request reaches the ``clk`` end before the internal reset rises is performed, and answered normally if its acknowledge reaches the ``pclk`` end a cycle ahead of the reset handshake, else with ``apb_slverr``; later ones end with ``apb_slverr`` and are not performed
    APB access pending when ``presetn`` falls      Performed only if its request reached ``clk`` before the crossing's reset; no response
-   APB access in the first cycle after a reset    Performed normally when its setup phase starts at or after the tenth ``pclk`` edge after ``presetn`` rises, or the eighth after ``rst_n`` rises, at the rated clock periods; an earlier one may end with ``apb_slverr``
+   APB access in the first cycle after a reset    Performed normally when the ``pclk`` edge that ends its first access-phase cycle comes at or after the last edge of this count, each step counted from the last edge of the one before: after ``presetn`` rises, 3 ``pclk``, 4 ``clk``, 5 ``pclk``, 4 ``clk`` and 4 ``pclk`` edges; after ``rst_n`` rises, 3 ``clk``, 4 ``pclk``, 4 ``clk``, 4 ``pclk``, 1 ``clk`` and 1 ``pclk`` edge. At the rated periods the setup phase may start at the tenth ``pclk`` edge after ``presetn`` rises, or the eighth after ``rst_n`` rises. An earlier access may end with ``apb_slverr``
    ``rec_ready`` low in mid-patch                 The beat holds; later records of the patch wait in the queue
    Culled patch at the head                       Released in the next clock, without a beat; the next patch's beats follow
    Two lanes write one bank                       Cannot occur: lane ``l`` writes only banks ``2l`` and ``2l+1``
