@@ -5,19 +5,19 @@ tess,bench_cycles_per_patch,8
 tess,bench_lane_grant_pct,95.01
 tess,bench_virus_end_ns,5393.55
 tess,bench_virus_start_ns,144.985
-tess,cell_area_um2,11469.6
+tess,cell_area_um2,11451.5
 tess,core_area_um2,104318
 tess,die_area_um2,104318
-tess,excepted_endpoints,624
+tess,excepted_endpoints,627
 tess,exceptions,14
-tess,hold_slack_ns,-0.000613
+tess,hold_slack_ns,-0.004605
 tess,max_delays_ns,10.909
 tess,period_ns,0.909
-tess,power_mw,186.585
-tess,setup_slack_ns,-0.007001
-tess,synth_cells,64203
-tess,timed_endpoints,78984
-tess,wire_length_um,1080085
+tess,power_mw,186.573
+tess,setup_slack_ns,0.009602
+tess,synth_cells,63907
+tess,timed_endpoints,78989
+tess,wire_length_um,1.08073e+06
 tess_tile,bench_busy_end_ns,9265.89
 tess_tile,bench_busy_start_ns,5394.46
 tess_tile,bench_cycles_per_patch,8

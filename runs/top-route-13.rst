@@ -230,3 +230,87 @@ BUFx12f of bank chains, 17 BUFx4 of their trims and 5 BUFx12f of the
 register tree; elsewhere, at the ends of rows beside the tiles, 31 BUFx12f
 of the slices' FIFO clocks, 5 BUFx4 trims and one register-tree leaf. Moving one of the moved buffers
 back to its place gave one miss again, so the measure finds a stub.
+
+8. ECO again
+============
+
+The ECO ran again from ``12_final.odb`` with the flow of commit
+``0967bd8``, which moves clock drivers off poorly fed rails (section 7)
+and routes every signal net from its guides in the first route session:
+
+.. code-block:: text
+
+   make top-eco THREADS=12 TOP_TILE_VIEWS=<copy of views/tess_tile>
+
+Its repair found what section 5's did (setup -15.7 ps on the estimate
+before the clock twins, 125 slew and capacitance misses, 27 clock nets
+over the TT bar, hold -18.1 ps) and the 69 clock drivers of section 7. It
+split the same ten leaves, inserted 63 buffers for slews, 280 hold
+buffers and 10 delay cells on scan_en's hold paths, moved the 69 drivers,
+and after legalisation moved four more; one, a FIFO clock buffer of tile
+4's slice, was left at 3.76 um. The repair ended at setup +17.6 ps on its
+own estimate. The incremental global route of 2,509 nets ended with 25
+overflow (M4 17, M6 7, M2 1), which the detailed route then mended.
+
+The route session took up the wires of 68,858 signal nets and routed
+them from their guides. It ended clean in twelve passes, with no
+DRT-1231, in 110 minutes (stage ``13_eco``, 6,616 s):
+
+.. code-block:: text
+
+   markers by pass  28,915  5,441  3,884  478  168  91  35  32  32  2  2  0
+
+On the session's own extraction, setup was +9.6 ps at SS and hold +10.2 ps
+at SS and -4.6 ps at FF (TNS -14.9 ps); the hold misses are section 9's.
+
+9. Sign-off after the ECO
+=========================
+
+Sign-off ran on the ECO's database after ``make top-views`` and
+``make top-views-commit``, at twelve threads (``signoff run
+signoff/tess.toml -j 12 --record --out build/signoff/tess``, 78 minutes).
+Its verdict was ``SIGNOFF FAIL tess (not signed off): 22 passed; failed:
+routing, ir, clocks, electrical, rebuilt, record; open: placement,
+macros, slack``. Every failed check failed only on a pending row whose
+item now passes:
+
+.. code-block:: text
+
+   ir          drop/VDD  1.3529 % (at most 1.7), 9.47 mV at g_bank[4].u_bank.u_macro (370.192, 188.256)
+               drop/VSS  1.4187 % (at most 1.7), 9.93 mV at g_bank[4].u_bank.u_macro (370.192, 187.872)
+   clocks      slew/func/TT  54.085 ps (at most 60); 0 of 15022 pins over
+   electrical  slew/func/SS  0 pins over; worst g_lane[3].u_lane/place10581/A 0.2795 ns (at most 0.32)
+   routing     rules 0 violations, shorts 0, opens 0 of 72066 signal nets
+   rebuilt     the top's Liberty views and SDC equal the committed ones
+
+The two hot squares of section 7 are gone: the worst point of either
+supply is now a queue bank, at the 9.5 to 9.9 mV of the next squares of
+section 7. The M3 corner-spacing marker of section 6 went with the
+route from guides. Setup passes in every mode and corner (+9.6 ps at SS
+in func, from a tile 7 FIFO count to the arbiter), and so do recovery,
+pulse width, port skew and power (186.6 mW, power virus at TT). Hold
+fails at FF in both modes on four scan hops, each a register's QN straight
+into the next one's SI across two clock leaves of different trims:
+
+.. code-block:: text
+
+   hold/func/FF  -0.004605 ns, g_tile[4].u_slice.local_offset[13] QN to local_offset[8] SI; 4 of 31424 endpoints miss, by 0.01485 ns in all
+                 -0.0036 ns, u_drain.written[44] to written[28]; -0.0036 ns, g_tile[4].u_slice.entry_open[7] to oldest_select[0]; -0.0031 ns, u_drain.written[45] to written[101]
+   hold/func/TT  +0.001178 ns on the first of them
+
+Placement and macros stay open on their two ``tool:`` rows, tried again
+here with the same result (313,247 overlaps; padding on the eight tiles
+and region placement on 189 clock buffers). The floorplan check
+(``make top-check``) and the scan check (``make scan-top``) passed on
+``13_eco.odb``, as did the four-state simulations of the RTL and of the
+synthesized netlist.
+
+10. End of the run
+==================
+
+The run ends here. Its build folder went with its machine before a
+repair of the four hold misses had routed, so none was laid out. The
+next run, ``top-route-14``, builds both levels again from an empty build
+folder, with an ECO that holds scan-in pins to 14 ps of hold (section 9's
+misses were 10.6 ps under the 6 ps to which the ECO had repaired them on
+its own estimate).
