@@ -129,8 +129,9 @@ proc top_split_clock_net {block net index} {
 # from the port. Each endpoint still under the margin at either corner
 # gets an HB2xp67 delay cell ahead of its pin, one a round, while its
 # setup slack stays over 60 ps. The cells are placed at the pin and
-# legalised with the rest. Returns the number of cells added.
-proc top_hold_delay_cells {margin rounds} {
+# legalised with the rest. A scan-in pin (SI) is held to scan_margin
+# where that is larger. Returns the number of cells added.
+proc top_hold_delay_cells {margin rounds {scan_margin 0.0}} {
   set cell [lindex [get_lib_cells HB2xp67_ASAP7_75t_L] 0]
   if {$cell eq ""} { error "no HB2xp67_ASAP7_75t_L in the libraries" }
   unset_dont_use $cell
@@ -141,8 +142,11 @@ proc top_hold_delay_cells {margin rounds} {
     # frees them.
     set found {}
     foreach end [find_timing_paths -path_delay min -group_path_count 1000 \
-                   -endpoint_path_count 1 -slack_max $margin] {
-      lappend found [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+                   -endpoint_path_count 1 -slack_max [expr {max($margin, $scan_margin)}]] {
+      set name [get_full_name [get_property $end endpoint]]
+      set slack [get_property $end slack]
+      if {$slack >= $margin && ![string match */SI $name]} continue
+      lappend found [list $name $slack]
     }
     set done 0
     foreach entry $found {
@@ -241,9 +245,17 @@ if {$repair} {
   # gives them 10 ns, and functional mode holds the pin constant), its
   # hold misses get delay cells too. The route session reads the SDC
   # again.
+  # The route after this repair takes up every wire, clock wires too, and
+  # moves the arrival of each clock leaf against its neighbours: in
+  # top-route-13 the ECO left every hold path at +6 ps or more on its own
+  # estimate, and the routed, extracted top read -4.6 ps at FF on four
+  # scan hops (a register's output straight into the next register's SI)
+  # between clock leaves. Scan-in pins, whose paths have nanoseconds of
+  # setup slack, are therefore held to a wider margin.
+  set scan_margin [expr {[info exists ::env(TOP_ECO_SCAN_HOLD_MARGIN)] ? $::env(TOP_ECO_SCAN_HOLD_MARGIN) : 14.0}]
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
-  puts "ECO: [top_hold_delay_cells $hold_margin 6] hold delay cells with scan_en free"
+  puts "ECO: [top_hold_delay_cells $hold_margin 6 $scan_margin] hold delay cells with scan_en free, scan-in pins to $scan_margin ps"
   top_legalize
   check_placement -verbose
   # Legalisation can put a clock twin or a moved driver on a poorly fed
