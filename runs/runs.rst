@@ -69,4 +69,7 @@ run did not reach that figure.
    ``top-route-13``     ``4680a60`` top   final, extracted     +9.7 ps   0        -18.1 ps (FF)  0        0 DRT  --
    ``top-route-13``     ``4680a60`` top   GDS before ECO, FAIL +9.7 ps   0        -18.1 ps (FF)  0        1      11,414 um2 of cells
    ``top-route-13``     ``0967bd8`` top   GDS after ECO, FAIL  +9.6 ps   0        -4.6 ps (FF)   0        0      --
+   ``top-route-14``     ``96fe805`` tile  GDS, SIGNOFF PASS    +25.6 ps  0        +9.2 ps (FF)   0        0      3,467 um2
+   ``top-route-14``     ``fa25336`` top   global route         -4.8 ps   -0.01 ns -14.4 ps (FF)  0        --     --
+   ``top-route-14``     ``fa25336`` top   GDS after ECO, FAIL  +14.4 ps  0        +0.6 ps (FF)   0        0      11,639 um2 of cells
    ==================== =========== ===== ==================== ========= ======== ============== ======== ====== =======================
