@@ -137,3 +137,27 @@ The project's own checks passed on ``13_eco.odb``: the floorplan check
 (``make top-check``; 37,337 of 37,337 slice cells in their own notch,
 cells 12,008 um2, the widest gap between tiles 11.898 um) and scan shift
 through all 40 chains (``make scan-top``).
+
+8. Flat timing
+==============
+
+``make flat-timing`` timed both levels flat on the sign-off netlists and
+parasitics of this run (``build/flat/signoff/summary.txt``):
+
+.. code-block:: text
+
+   Run           Setup WNS    Setup TNS   Hold WNS     Hold TNS  Insertion     Skew Parasitics Result
+   func_FF          0.1965       0.0000    -0.0046      -0.0326     0.2994   0.0673 spef       FAIL (exit 1)
+   func_SS          0.0144       0.0000     0.0311       0.0000     0.4475   0.0982 spef       PASS (exit 0)
+   shift_FF         0.8004       0.0000    -0.0046      -0.0326     0.2994   0.0673 spef       FAIL (exit 1)
+   shift_SS         0.7004       0.0000     0.0225       0.0000     0.4475   0.0982 spef       PASS (exit 0)
+
+The 30 hold misses at FF are each a tile's step-buffer register into its
+slice's FIFO entries, the worst tile 0's ``step_data[249]`` into
+``g_fifo_row[4].even_entry[124]`` through one inverter and one AO21,
+with the capture clock 58 ps after the launch. The top's sign-off, which
+times each tile by its Liberty model, read no hold miss (+0.6 ps at
+worst), so on these paths the models read at least 5.2 ps more hold than
+flat timing does. Skew came down from 141.7 ps
+(``top-route-12``) to 98.2 ps at SS, under the 100 ps, and the
+``rec_ready`` setup miss of ``top-route-12`` is gone.
