@@ -161,3 +161,14 @@ worst), so on these paths the models read at least 5.2 ps more hold than
 flat timing does. Skew came down from 141.7 ps
 (``top-route-12``) to 98.2 ps at SS, under the 100 ps, and the
 ``rec_ready`` setup miss of ``top-route-12`` is gone.
+
+9. IR of both levels
+====================
+
+``make ir-hierarchy`` added each level's sign-off drop at every tile copy
+and scaled both to 1.25 times power-virus power
+(``build/ir_hierarchy/ir_hierarchy.txt``). It passed against 3% of
+0.7 V: the worst tile, tile 7 on VSS, at 5.358 mV (0.765%), at the
+stitcher's clock buffer, and the top's own cells at 11.840 mV (1.691%)
+on VDD and 12.418 mV (1.774%) on VSS, at queue bank 4. Its maps are
+``doc/images/ir_*``.
