@@ -172,3 +172,17 @@ and scaled both to 1.25 times power-virus power
 stitcher's clock buffer, and the top's own cells at 11.840 mV (1.691%)
 on VDD and 12.418 mV (1.774%) on VSS, at queue bank 4. Its maps are
 ``doc/images/ir_*``.
+
+10. Sign-off again
+==================
+
+With the slack row removed, a second whole run on the same database
+(``signoff run signoff/tess.toml -j 12 --out build/signoff/tess-rerun``,
+without ``--record``, so that its record check compares the figures of
+section 7) ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN tess (not signed off): 29 passed; open: placement, macros; not applicable: frozen, antenna, faults
+
+Only the two ``tool:`` rows stay open.
